@@ -1,0 +1,208 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who got only the requirements and the plan. Each finding below is a case
+that they worked through the plan and that failed, with the fix now carried in
+the specification. A second set of cases (S1 to S6) came from a later reading
+of the plan against the requirements. The last column names the test or run
+that covers the finding, and its state at the commit given in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The AP update solved (R + delta I) g = eps with e = d - h^H x. A
+       floating-point model with mu = 0.5 and complex noise through a fixed
+       96-tap path grew the error power from 1.5e-2 to 1.2e14 in 400 frames,
+       because the imaginary part of the error grows by (1 + mu) a frame.
+     - high
+     - Solve against conj(eps), which matches the h^H x convention.
+     - ``make model-check`` (R1: 400 frames, error must fall at least 20 dB;
+       the variant without the conjugate must diverge): passes, 20.9 dB. The
+       RTL matches the model bit for bit in the bench runs; slice 0 alone
+       reproduces the 400-frame run exactly (22.7 dB).
+   * - R2
+     - g was 16 bits with alpha starting at 1. With R = 0, delta = 2^-6 and
+       eps = (0.25, 0, 0, 0) the first update sets g_0 = +1, which wraps to -1;
+       eight updates reach g_0 = 8.
+     - high
+     - g is 20 bits (sign, 4 integer, 15 fraction bits) in the solver, its
+       contexts and the update lane.
+     - Solver unit test ``tests/unit/aec_dcd_solver_tb.sv``: R = 2^-6 I gives
+       g_0 = 8.0 and r_0 = 0.125: passes.
+   * - R3
+     - R_00 sums 96 terms of up to 2 (192) in a format that ends at 64. A 0.6
+       tone for 48 frames gave R_00 = 69, and with saturation the window sum
+       settled at -6.8 (true 0.01). With a negative diagonal every DCD step
+       takes alpha = 1 and h diverges.
+     - high
+     - Solve at quarter scale, keep the window sum modulo 2^32 so that removal
+       cancels addition exactly, and limit delta to 29 bits.
+     - ``make model-check`` (R3: stored G_00 equals the direct 96-term sum every
+       frame): passes over 3,072 band-frames; bench run ``fullscale`` passes.
+   * - R4
+     - At LANES = 4 a word is read every 2 cycles, and a write-back delay of 10
+       puts 140 write-backs a frame on a read of the same single-port macro.
+     - high
+     - The update lane reads on even cycles and writes back after an odd,
+       fixed delay.
+     - Slice unit test at LANES 1, 2 and 4, with an assertion in every SRAM
+       wrapper that a read and a write never come in one cycle: passes with
+       no collision at any LANES.
+   * - R5
+     - Synchronous reset and clock gates closed by a sequencer that resets to
+       idle: flops behind a closed gate never see their reset, so valid and
+       write-enable flops stay unknown and can write X into the SRAMs.
+     - high
+     - Every clock gate ORs its domain's synchronized reset into the enable;
+       reset is held for at least four edges.
+     - Four-state power-up run (``make xcheck``): no control output unknown
+       after reset: passes, and a private four-state run of the whole top
+       shows every gated control flop known after reset.
+   * - R6
+     - Spine stages clocked at the trunk tap launch about 120 ps before the
+       slice registers at FF, which would take some 6,800 hold buffers at the
+       top against a cap of about 240 um2.
+     - high
+     - Spine stages and west-column registers hang on a branch delayed by the
+       slice's clock-pin-to-register latency from its timing model, at each
+       corner.
+     - Flat FF hold on spine-to-slice paths before hold repair, and the
+       hold-buffer area script at both levels. Open until the top's clock
+       tree is signed off; the routed slice takes 2.1% of its cell area in
+       hold buffers.
+   * - R7
+     - With mic_out_ready held low, the slices kept their errors and stopped,
+       references were refused, and playback underran 6 to 8 ms later.
+     - medium
+     - mic_out backpressure never reaches the slices or the reference path; an
+       output frame that cannot be delivered is dropped whole and counted in a
+       sticky overrun bit.
+     - Bench run ``backpressure``: mic_out_ready low for 10 frames; passes.
+   * - R8
+     - TCK parked at 0 with trst_n low: synchronously reset TAP flops never
+       reset, and a power-up 1 in MBIST_CTRL could start March C- and wipe all
+       72 macros.
+     - medium
+     - TAP state, instruction register and MBIST_CTRL update stage reset
+       asynchronously by trst_n and stay out of scan; BIST starts only on a 0 to
+       1 change seen after the core reset.
+     - Four-state run with TCK held at 0 through all three resets
+       (``make xcheck``): passes.
+   * - R9
+     - A core fitted to the first synthesis at exactly 53% reaches 57 to 60%
+       after scan, the tree, repair and SRAM hold buffers.
+     - medium
+     - Size the slice core from the projected routed cell area.
+     - Floorplan check script at global placement (CI): passes at 53.7%
+       projected. The routed slice reached 50.1%, below the target, because
+       the growth allowance was larger than the growth (open).
+   * - R10
+     - All 32 solves ran before the update phase, but no memory held the 32
+       solutions (4,096 bits).
+     - medium
+     - Solve and update alternate by group of four systems; the solver holds
+       its g until the update lane has used it.
+     - First synthesis flop count (solver 2,804 flops, no solution memory);
+       bench figure ``frame_cycles`` 16,168 at LANES 1.
+   * - R11
+     - The decorrelator rotates samples of magnitude up to 1.41; 0.75 - 0.75j
+       rotated by +45 degrees gives 1.061, outside the format.
+     - medium
+     - Saturate each rotated part, send the same word to playback and the
+       slices, and set a sticky clip bit.
+     - Decorrelator unit test over a full phase sweep (17,412 checks) and
+       bench run ``decorr``: pass.
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - A core reset in mid-frame, with the audio subsystem not reset, leaves the
+       core counting from the middle of a frame, so microphone and reference
+       frames stay mispaired for good.
+     - high
+     - The interface requires the audio subsystem to restart both streams at
+       word 0 of the same frame after rst_n, and says so under Resets.
+     - Bench run ``resets``: rst_n at unequal stream positions, both streams
+       restarted at word 0: passes.
+   * - S2
+     - Under mic_out backpressure, slices could disagree on which frame to
+       drop and the merger could join bands of different frames.
+     - high
+     - One keep-or-drop decision per frame, made by the router when the
+       frame's first word enters and sent to every slice with the words.
+     - Bench run ``backpressure``: every delivered frame equals one expected
+       frame, whole: passes.
+   * - S3
+     - Stream port registers balanced with registers deep in the farthest
+       slices carry a clock latency of about 600 ps at SS, which leaves nothing
+       of the 650 ps output budget.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers;
+       the stream port registers sit on the early branch near the core_clk pin
+       and step to the balanced latency through the spine stages.
+     - Top-level clock tree and sign-off port timing (open until the clock
+       tree is built).
+   * - S4
+     - Microphones leading references by two frames filled the sample buffers,
+       and the reference word for the same slice could not pass the shared
+       ready: both inputs stopped for good.
+     - high
+     - Each slice has separate microphone and reference readiness, and the
+       router never lets waiting microphone words block references.
+     - Bench run ``mic_lead``: passes.
+   * - S5
+     - A BIST start between samples of a frame either destroys held samples or
+       never starts.
+     - medium
+     - Both inputs finish the same frame number, then are held; BIST starts
+       when the slices are idle; errors not yet taken by the merger are
+       discarded and flagged in STATUS.BIST_DISCARD.
+     - Bench run ``bist_midframe``: passes.
+   * - S6
+     - A release synchronizer on trst_n makes the TAP ignore the first two TCK
+       edges, so a Shift-DR entered right after reset is lost.
+     - medium
+     - TAP state and instruction register reset directly from trst_n; tms high
+       while trst_n rises.
+     - TAP unit test: a state change on the first TCK edge after trst_n;
+       passes.
+   * - S7
+     - With ADAPT = 0 a slice skipped its solve and update phases and freed a
+       frame's buffer as soon as its errors were complete, so under
+       back-to-back input frame k + 2 entered while frame k was still being
+       pulled, and the keep rule dropped frames with mic_out always ready.
+       Found by the bench run ``adapt_off``.
+     - medium
+     - A frame runs every phase whatever ADAPT is; only the coefficient
+       writes are held.
+     - Bench run ``adapt_off``: passes.
+   * - S8
+     - The TAP has an IDCODE register but resets to BYPASS, as the plan asks.
+       IEEE 1149.1 loads IDCODE at Test-Logic-Reset in a device that has one,
+       so a board test that reads the identification right after reset reads
+       a single bypass bit. Found by reasoning.
+     - low
+     - None yet. The plan of record names BYPASS, and the SoC's chip-level
+       TAP owns device identification; this stays listed.
+     - TAP unit test checks the planned behaviour only.

@@ -1,0 +1,298 @@
+Bazaruto-AEC specification
+==========================
+
+Bazaruto-AEC is the SoC's acoustic echo canceller. It takes subband samples of
+eight microphones and a stereo loudspeaker pair (32 complex bands of 16 kHz
+audio, one frame every 2 ms), decorrelates the two loudspeaker references with
+a slow phase rotation per band, and removes their echo from every microphone
+band with a fourth-order affine projection (AP) filter of 48 taps per band and
+reference. It is built in ASAP7 at 800 MHz as a top level, ``aec_top``, that
+holds eight copies of one hardened partition, ``aec_slice``. Each slice owns four
+bands and nine SRAM macros.
+
+Ports, registers and what is seen at them are in ``doc/interface.rst``. The
+bit-exact reference model is ``model/aec_model.py``; where this text and the
+model disagree, the model is wrong.
+
+Algorithm
+---------
+
+For band b and frame n, the regressor x(n) stacks the last 48 samples of the
+left and of the right reference (96 complex values). For microphone m:
+
+* a priori error e_m(n) = d_m(n) - h_m(n-1)^H x(n), which is the output
+* error vector eps_m(n) = [e_m(n), (1 - mu) eps_m,0(n-1), (1 - mu) eps_m,1(n-1), (1 - mu) eps_m,2(n-1)]
+* Gram matrix R(n) = X(n)^H X(n), X(n) = [x(n), x(n-1), x(n-2), x(n-3)],
+  4 x 4 Hermitian, one per band and shared by the eight microphones
+* (R(n) + delta I) g_m = conj(eps_m(n)), solved by dichotomous coordinate
+  descent (DCD)
+* h_m(n) = h_m(n-1) + mu X(n) g_m
+
+The conjugate on eps follows from the h^H x convention. Without it the
+imaginary part of the error grows by (1 + mu) each frame.
+
+Number formats
+~~~~~~~~~~~~~~
+
+================================ ==================================================
+quantity                         format
+================================ ==================================================
+samples, errors, eps             complex, 16-bit Q1.15 parts, packed {re[31:16], im[15:0]}
+Gram entries, DCD residuals      32-bit parts, 25 fraction bits (sign, 6 integer), quarter scale
+coefficients h                   32-bit parts, 28 fraction bits (sign, 3 integer)
+DCD solution g                   20-bit parts, 15 fraction bits (sign, 4 integer)
+accumulated echo estimate        exact products, 57-bit accumulator, 43 fraction bits
+================================ ==================================================
+
+All shifts ``>>>`` below are arithmetic (rounding toward minus infinity).
+sat16 and sat32 clip to the two's-complement range of 16 and 32 bits.
+
+Gram matrix
+~~~~~~~~~~~
+
+A 96-term window of full-scale samples gives R_00 up to 192, beyond the 32-bit
+format's 64. We therefore solve at quarter scale: products, eps and delta enter
+the format shifted right by 2, which leaves g and every DCD decision unchanged
+and keeps R_00 at or below 48.
+
+For two history words a and b, each {left, right}:
+
+  P(a, b) = conj(a_L) b_L + conj(a_R) b_R, computed exactly in integers
+  (each part is a sum of four 16 x 16 products),
+
+  q(a, b) = (P.re >>> 7, P.im >>> 7).
+
+The shift of 7 takes the product's 30 fraction bits to 25 and applies the
+quarter scale. Only the first row is computed. For j = 0 to 3:
+
+  G_0j(n) = G_0j(n-1) + q(x(n), x(n-j)) - q(x(n-48), x(n-48-j)),  modulo 2^32 per part
+
+and G_ij(n) = G_(i-1)(j-1)(n-1) for 1 <= i <= j <= 3. History words before
+the first frame after a clear are zero. Because removal subtracts exactly the
+term that was added 48 frames earlier, truncated the same way, G_0j(n) always
+equals the direct sum of the 48 terms q(x(n-k), x(n-j-k)) over the window, and a
+wrap can never leave a lasting error. The stored Hermitian half has ten
+entries, numbered e = 0 to 9 as (0,0), (0,1), (0,2), (0,3), (1,1), (1,2),
+(1,3), (2,2), (2,3), (3,3). The solver uses A_ip = G_ip for i <= p and
+conj(G_pi) for i > p, and A_pp = G_pp.re + dq with imaginary part 0, where
+dq = DELTA >>> 2.
+
+Filter and error
+~~~~~~~~~~~~~~~~
+
+  y = sum over k = 0..47 and side S of conj(h_m,S,k) x_S(n-k)
+
+is accumulated exactly (products of 32 x 16 bits, 43 fraction bits). Then
+y16 = (y + 2^27) >>> 28 per part, and e_m(n) = sat16(d_m(n) - y16) per part.
+The shift to 15 fraction bits rounds half up. e_m(n) is the output word.
+
+Error vector
+~~~~~~~~~~~~
+
+With mu = 2^-s (s = MU_SHIFT), (1 - mu) v = v - (v >>> s) per part, in 16
+bits (no overflow is possible). eps_m(n) = [e_m(n), (1-mu) eps_m,0(n-1),
+(1-mu) eps_m,1(n-1), (1-mu) eps_m,2(n-1)]. eps is zero after a clear.
+
+DCD solver
+~~~~~~~~~~
+
+For each (band, microphone) system, with H = 1, Mb = 16 and Nu = 8:
+
+1. r_i = (eps_i.re << 8, -(eps_i.im << 8)) for i = 0 to 3, which is conj(eps)
+   at quarter scale. g = 0, k = 0 (alpha = 2^-k), done = 0.
+2. Repeat exactly eight times:
+
+   a. Search the eight parts in the order r_0.re, r_0.im, r_1.re, ... r_3.im for
+      the largest magnitude (the magnitude of -2^31 is 2^31); the first of equal
+      magnitudes wins. It is part c of coordinate p.
+   b. Find the smallest k' with k <= k' <= 15 and \|r_c\| > (A_pp >>> (k' + 1)).
+      If there is none, set done. Once done, the remaining updates change
+      nothing.
+   c. Otherwise k = k' and s = +1 if r_c > 0, else -1. Let col_i = A_ip >>> k
+      (both parts, after the conjugation of the lower half). For the real part,
+      g_p.re += s 2^(15-k) and r_i -= s col_i. For the imaginary part,
+      g_p.im += s 2^(15-k), r_i.re += s col_i.im and r_i.im -= s col_i.re. The
+      residual wraps modulo 2^32; g cannot overflow (\|g_p\| <= 8). A_pp and
+      the negated imaginary part of a conjugated entry are exact (33 bits), and
+      only the residual wraps.
+
+Step b replaces the halvings of the reference algorithm: one shifted compare
+for each candidate k' finds, in one pass, the alpha that the loop of halvings
+would reach.
+
+Coefficient update
+~~~~~~~~~~~~~~~~~~
+
+For tap k and side S,
+
+  u = sum over p = 0..3 of x_S(n-p-k) g_p (exact complex products, 30 fraction bits)
+
+  h_m,S,k(n) = sat32(h_m,S,k(n-1) + (u >>> (2 + s))) per part.
+
+With ADAPT = 0, h is left as it is (no write). The error vector eps is still
+updated every frame, so adaptation resumes from the current errors when ADAPT
+returns to 1.
+
+Decorrelator
+~~~~~~~~~~~~
+
+Each band b has a 16-bit phase theta_b (2^16 is a full turn). The left word is
+rotated by +theta_b and the right by -theta_b:
+
+  y.re = sat16((x.re c - x.im s + 2^14) >>> 15), y.im = sat16((x.re s + x.im c + 2^14) >>> 15)
+
+with c = cos theta and s = +-sin theta taken from a quarter-wave table
+T[i] = round(32767 sin(2 pi i / 256)), i = 0 to 64, indexed by theta[15:8]:
+quadrant theta[15:14], index i = theta[13:8], sin = T[i], T[64-i], -T[i],
+-T[64-i] for quadrants 0 to 3, and cos theta = sin(theta + 0x4000). A part that
+saturates sets STATUS.CLIP. After each reference frame theta_b advances by
+DECORR_STEP x (b + 1) modulo 2^16. With DECORR = 0 words pass unchanged and
+the phases are held at 0. The decorrelator takes DECORR and DECORR_STEP from
+the core shadow registers at the first word of each reference frame, so a
+reference frame that leads its microphone frame uses the values in force when it
+starts. Note that phase 0 is not an identity, because cos 0 is 32767: a part of
+magnitude above 0.5 loses one LSB (0x6000 becomes 0x5FFF). A sample of magnitude above 1 (0.75 - 0.75j is 1.06)
+leaves the range at some phase, so saturation is part of normal operation.
+
+Slice architecture
+------------------
+
+============================ ===================== ===================================================
+unit                         module                job
+============================ ===================== ===================================================
+input capture                aec_slice_in          spine words to u_hist (references) and u_err (microphones)
+frame sequencer              aec_frame_ctrl        phases, SRAM clear, clock-gate enables
+filter lane                  aec_filter_lane       LANES complex MACs: echo estimate, error, Gram first row
+solver                       aec_dcd_solver        DCD, four interleaved contexts, four-cycle loop
+update lane                  aec_update_lane       LANES complex MACs: coefficient read-modify-write
+result buffer                aec_result_out        sends a kept frame's 32 errors to the merger
+memory BIST                  aec_mbist             March C- on all nine macros at once
+SRAM wrappers                aec_sram_*            kit macro, BIST multiplexer, chip enable low in shift
+============================ ===================== ===================================================
+
+LANES is a parameter of aec_slice (1, 2 or 4); the top does not override it.
+
+Memories
+~~~~~~~~
+
+Every wrapper takes one access a cycle. It has separate read and write request
+ports, and asserts that they are never both active in one cycle.
+
+=================== ================= ======= ===========================================================
+instance            macro             size    content and address
+=================== ================= ======= ===========================================================
+u_coef0..u_coef5    fakeram_256x128   256x128 {h_left, h_right} of one tap, each {re32, im32}; tap k of
+                                              microphone m in macro (m + k) mod 6 at {band, m, k div 6}
+u_hist              fakeram_256x64    256x64  {x_left, x_right} of frame n at {band, n mod 64}
+u_gram              fakeram7_128x64   128x64  G entry e of band b, buffer n mod 2, at {b, n mod 2, e}
+u_err               fakeram7_256x32   256x32  eps at {0, band, m, i}; microphone samples at
+                                              {1, 0, buffer, band, m}; errors at {1, 1, buffer, band, m}
+=================== ================= ======= ===========================================================
+
+Word layouts (most significant first): a coefficient word is
+{hL.re, hL.im, hR.re, hR.im}; a history word {xL, xR}; a Gram word {re, im}.
+52 of the 64 history slots are live (frames n to n-51). The coefficient map
+places consecutive taps of one microphone, and the same tap of consecutive
+microphones, in different macros.
+
+Frame processing
+~~~~~~~~~~~~~~~~
+
+A slice starts frame n when microphone frame n and reference frame n are both
+complete in its memories and frame n-1 is finished. Cycle counts are for
+LANES = 2, from the slice's last input word.
+
+============= ======================================================== ===================
+phase         work                                                     cycles
+============= ======================================================== ===================
+Gram          four bands, eight history reads each                     about 40
+filter        per band, tap-outer and microphone-inner: one history    about 1,600
+              read per tap, one coefficient word per cycle
+solve, update eight groups (band, microphones 0-3 or 4-7); the solver  8 x (50 + 770)
+              loads R and eps, runs 8 updates in four interleaved
+              contexts, then the update lane uses g for 192 words
+total                                                                  about 8,300
+============= ======================================================== ===================
+
+The four systems of a group share the band's R and are interleaved
+round-robin, so the four-cycle update loop (residual read, maximum search,
+compare, write-back) is full every cycle. The solver holds its four g until the
+update lane has used them, so no memory holds the 32 solutions. The update lane
+reads coefficient words on even cycles and writes each back an odd, fixed number
+of cycles later, so a read and a write never meet in one macro at LANES 1, 2 or
+4. A delay that is only not a multiple of 4 collides at LANES = 4.
+
+The errors are complete after the filter phase. A kept frame's errors then
+wait in u_err for the merger. A slice takes the next frame's samples while it
+processes the current one, so under back-to-back input the frame period is the
+processing time: about 16,000 cycles at LANES = 1 and 4,300 at LANES = 4, all
+within the 20,000-cycle limit.
+
+Top level
+---------
+
+============================ ===================== ===========
+unit                         module                clock
+============================ ===================== ===========
+stream inputs                aec_stream_in         core_clk
+decorrelator                 aec_decorrelator      core_clk
+router, frame pairing        aec_router            core_clk
+spine register stage         aec_spine_stage       core_clk
+output merger and FIFO       aec_merge             core_clk
+playback FIFO                aec_ref_out           core_clk
+register file and port       aec_regfile           cfg_clk
+TAP                          aec_tap               tck
+BIST control                 aec_bist_ctrl         core_clk
+reset synchronizer           aec_reset_sync        each
+two-flop synchronizer        aec_sync              each
+clock gate                   aec_clock_gate        each
+============================ ===================== ===========
+
+The merger pulls slice k's 32 errors only after slice k-1's, so the output is
+band-major whatever order the slices finish in. The keep-or-drop decision for
+an output frame is made once, by the router, when the frame's first word
+enters, and travels with the frame's words (smp_keep), so every slice stores or
+drops the same frames.
+
+Clocks, resets and modes
+------------------------
+
+============ ====== ======== ============================
+clock        pin    period   domain
+============ ====== ======== ============================
+core_clk     west   1.25 ns  slices, datapath, BIST
+cfg_clk      west   10 ns    register file
+tck          west   20 ns    TAP
+============ ====== ======== ============================
+
+The three clocks are asynchronous. Every crossing goes through aec_sync (two
+flops) or a handshake built from it.
+
+======== ======== ========== =========================================
+mode     scan_en  test_mode  clocks
+======== ======== ========== =========================================
+func     0        0          as above
+shift    1        1          all three at 10 ns, in phase from the tester
+capture  0        1          as in func
+bist     0        0          as in func, BIST engines running
+======== ======== ========== =========================================
+
+* rst_n and cfg_rst_n are asserted asynchronously and released through
+  aec_reset_sync. Logic behind them uses synchronous reset, because no ASAP7
+  scan flop has an asynchronous reset. In test_mode the synchronizers are
+  bypassed from the pin.
+* Every aec_clock_gate ORs its domain's synchronized reset into the enable, so
+  flops behind a closed gate still see their reset. Reset must be held for at
+  least four core_clk edges.
+* The synchronized core reset is staged along the spine, one registered copy a
+  column, so column k enters and leaves reset k cycles after the west column,
+  and a slice's logic one cycle after its column (the slice's pin register).
+  The reset keeps its width at every stage. A slice holds the chip and write
+  enables of its SRAMs low while its reset is asserted; the SRAMs are cleared
+  after every reset anyway. The stream ports' readiness has a
+  reset synchronizer of its own near the pins, so both inputs stop taking words
+  at the asynchronous assertion of rst_n.
+* The TAP state, instruction register and MBIST_CTRL update stage are reset
+  asynchronously by trst_n and are kept out of the scan chains; the TAP is the
+  test controller. aec_bist_ctrl starts a run only on a 0 to 1 change of the
+  synchronized START that it sees after its own reset.
