@@ -1,0 +1,265 @@
+# PROJECT CHECKS
+# The layout tool, the simulator and the form of the layout tool's warnings
+# come from tools/checks.mk.
+
+CHECKS_DIR := build/checks
+SLICE_STAGE ?= final
+TOP_STAGE ?= final
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PYTHON ?= python3
+
+KIT_MODELS := $(CHECKS_DIR)/models/asap7_cells.v
+SRAM_MODELS := $(addprefix tb/models/,fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_256x32.sv)
+RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS)
+SLICE_NETLIST = build/aec_slice/$(SLICE_STAGE)/aec_slice.v
+TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
+
+.PHONY: checks checks-bad check-slvt check-slvt-bad check-holdbuf check-holdbuf-bad check-clocks check-clocks-bad \
+  check-flat-timing check-flat-timing-bad flat-timing-preview check-scan-shift check-scan-shift-bad \
+  check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad check-shift-power check-shift-power-bad \
+  lint-checks
+
+checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-netlist check-xreset \
+  check-shift-power
+
+checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
+  check-bist-netlist-bad check-xreset-bad check-shift-power-bad
+
+$(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
+$(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))
+$(if $(CHECK_UNMATCHED),,$(error mk/checks.mk: no CHECK_UNMATCHED, tools/checks.mk gives the form of a warning))
+
+# A bad input must fail, and on each item that its case names
+# Arguments: target, case folder, log.
+define expect_failure
+	@for item in $$(cat $(2)/expected_failures); do \
+	  grep -q "^FAIL $$item:" $(3) || { echo "$(1): the bad input did not fail on $$item, log in $(3)"; exit 1; }; \
+	done
+	@echo "$(1): failed as expected on $$(tr '\n' ' ' < $(2)/expected_failures)"
+endef
+
+# LAYOUT CHECKS
+# Runs one script at one level. A run passes only with exit 0 and the
+# script's own closing line. Arguments: script, level, stage, environment,
+# log name.
+layout_check = ( log=$(CHECKS_DIR)/$(5).log; mkdir -p $$(dirname $$log); \
+  LEVEL=$(2) STAGE=$(3) $(4) $(call check_layout,scripts/$(1).tcl) > $$log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|NOTE) ' $$log | sed 's/^/  /'; \
+  if grep -E $(CHECK_UNMATCHED) $$log | sed 's/^/  /' | grep .; then status=1; fi; \
+  if [ $$status -eq 0 ] && grep -q '^$(1): $(2) at $(3) passed$$' $$log; then \
+    echo "$(1): $(2) at $(3) passed"; \
+  else \
+    grep -i -m 3 'error' $$log | sed 's/^/  /'; \
+    echo "$(1): $(2) at $(3) FAILED, log in $$log"; exit 1; \
+  fi )
+
+check-slvt:
+	@status=0; \
+	$(call layout_check,check_slvt,aec_slice,$(SLICE_STAGE),,slvt.aec_slice) || status=1; \
+	$(call layout_check,check_slvt,aec_top,$(TOP_STAGE),,slvt.aec_top) || status=1; \
+	exit $$status
+
+check-holdbuf:
+	@status=0; \
+	$(call layout_check,check_holdbuf,aec_slice,$(SLICE_STAGE),,holdbuf.aec_slice) || status=1; \
+	$(call layout_check,check_holdbuf,aec_top,$(TOP_STAGE),,holdbuf.aec_top) || status=1; \
+	exit $$status
+
+# One corner a session
+check-clocks:
+	@status=0; \
+	for corner in slow fast; do \
+	  $(call layout_check,check_clocks,aec_slice,$(SLICE_STAGE),CORNER=$$corner,clocks.aec_slice.$$corner) || status=1; \
+	  $(call layout_check,check_clocks,aec_top,$(TOP_STAGE),CORNER=$$corner,clocks.aec_top.$$corner) || status=1; \
+	done; \
+	exit $$status
+
+check-slvt-bad check-holdbuf-bad check-clocks-bad: check-%-bad:
+	@if $(call layout_check,check_$*,aec_slice,$(SLICE_STAGE),FAULTS=tests/cases/$*_bad/faults.tcl,$*_bad); then \
+	  echo "check-$*-bad: the bad input passed"; exit 1; \
+	fi
+	$(call expect_failure,check-$*-bad,tests/cases/$*_bad,$(CHECKS_DIR)/$*_bad.log)
+
+# FLAT TIMING
+# Both levels routed and extracted, every mode at both corners, one session
+# each. The routed netlists and parasitics are the defaults of the script.
+FLAT_MODES := func shift capture bist
+FLAT_CORNERS := slow fast
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+
+# Arguments: mode, corner, environment, log name, verdict expected (pass or preview)
+flat_run = ( mkdir -p $(FLAT_DIR); log=$(FLAT_DIR)/$(4).log; \
+  MODE=$(1) CORNER=$(2) STAGE=$(TOP_STAGE) $(3) $(call check_layout,scripts/check_flat_timing.tcl) > $$log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL) ' $$log | sed 's/^/  /'; \
+  if grep -E $(CHECK_UNMATCHED) $$log | sed 's/^/  /' | grep .; then status=1; fi; \
+  if [ "$(5)" = preview ] && [ $$status -eq 2 ]; then \
+    echo "flat timing preview: $(1) at $(2) done, log in $$log"; \
+  elif [ "$(5)" = pass ] && [ $$status -eq 0 ] && grep -q '^check_flat_timing: $(1) at $(2) passed$$' $$log; then \
+    echo "check_flat_timing: $(1) at $(2) passed"; \
+  else \
+    grep -i -m 3 'error' $$log | sed 's/^/  /'; \
+    echo "check_flat_timing: $(1) at $(2) FAILED, log in $$log"; exit 1; \
+  fi )
+
+check-flat-timing:
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flat_run,$$mode,$$corner,,$$mode.$$corner,pass) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Until the top is routed, a preview times the top's netlist from an earlier
+# stage on ideal top-level wires with the routed slices. It is no result.
+PREVIEW_STAGE ?= clock
+PREVIEW_NETLIST := $(FLAT_DIR)/aec_top.$(PREVIEW_STAGE).v
+
+$(PREVIEW_NETLIST): build/aec_top/$(PREVIEW_STAGE)/aec_top.def scripts/layout_netlist.tcl
+	@mkdir -p $(FLAT_DIR)
+	LEVEL=aec_top STAGE=$(PREVIEW_STAGE) NETLIST_OUT=$@ $(call check_layout,scripts/layout_netlist.tcl) \
+	  > $(FLAT_DIR)/preview_netlist.log 2>&1 || { tail -5 $(FLAT_DIR)/preview_netlist.log; exit 1; }
+
+flat-timing-preview: $(PREVIEW_NETLIST)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flat_run,$$mode,$$corner,PREVIEW=1 TOP_NETLIST=$(PREVIEW_NETLIST),preview.$$mode.$$corner,preview) \
+	      || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Slice 5 three times slower than its netlist says. Setup at the fast corner
+# passes without the fault, so the flat run must see it.
+check-flat-timing-bad: $(PREVIEW_NETLIST)
+	@$(call flat_run,func,fast,PREVIEW=1 TOP_NETLIST=$(PREVIEW_NETLIST) \
+	  FAULTS=tests/cases/flat_timing_bad/faults.tcl,flat_timing_bad,preview) || exit 1
+	$(call expect_failure,check-flat-timing-bad,tests/cases/flat_timing_bad,$(FLAT_DIR)/flat_timing_bad.log)
+
+# NETLIST SIMULATIONS
+$(KIT_MODELS): scripts/kit_models.py
+	$(PYTHON) scripts/kit_models.py --platform $(FLOW_HOME)/platforms/asap7 --out $@
+
+# Arguments: run folder, files (netlists first), top module, plusargs file,
+# closing line of a pass, lines of the bench's summary
+simulation_run = ( dir=$(1); mkdir -p $$dir; rm -f $$dir/files.f $$dir/sim.log; \
+  for file in $(2); do [ -f $$file ] || { echo "  $$file is missing"; echo "$(3): FAILED"; exit 1; }; done; \
+  printf '%s\n' $(KIT_MODELS) $(2) > $$dir/files.f; \
+  $(call check_simulate,$$dir/files.f,$(3),$(4)) > $$dir/sim.log 2>&1; status=$$?; \
+  grep -E '$(6)' $$dir/sim.log | sed 's/^/  /'; \
+  if [ $$status -eq 0 ] && grep -qx '$(5)' $$dir/sim.log; then \
+    echo "$(3): passed, log in $$dir/sim.log"; \
+  else \
+    grep -i -m 5 -E 'error|fatal' $$dir/sim.log | sed 's/^/  /'; \
+    echo "$(3): FAILED (exit $$status), log in $$dir/sim.log"; exit 1; \
+  fi )
+
+# SCAN SHIFT
+# Chains are traced in the netlist itself, then shifted in the simulator
+SCAN_DIR := $(CHECKS_DIR)/scan_shift
+SCAN_SLICE_NETLIST ?= $(SLICE_NETLIST)
+SCAN_TOP_NETLIST ?= $(TOP_NETLIST)
+
+# Arguments: run folder, level, bench, netlists
+scan_shift_run = ( dir=$(1); mkdir -p $$dir; rm -f $$dir/chains.*; \
+  $(PYTHON) scripts/scan_chains.py --top $(2) --plusargs $$dir/chains.args --json $$dir/chains.json $(4) \
+    > $$dir/chains.log 2>&1; status=$$?; sed 's/^/  /' $$dir/chains.log; \
+  [ $$status -eq 0 ] || { echo "$(3): FAILED, the chains of $(4) cannot be traced"; exit 1; }; \
+  $(call simulation_run,$$dir,$(4) $(SRAM_MODELS) scripts/sim/scan_shift_checker.sv scripts/sim/$(3).sv,$(3),$$dir/chains.args,SCAN SHIFT PASS,^chain [0-9]+: length) )
+
+check-scan-shift: $(KIT_MODELS)
+	@status=0; \
+	$(call scan_shift_run,$(SCAN_DIR)/aec_slice,aec_slice,scan_shift_slice_tb,$(SCAN_SLICE_NETLIST)) || status=1; \
+	$(call scan_shift_run,$(SCAN_DIR)/aec_top,aec_top,scan_shift_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)) \
+	  || status=1; \
+	exit $$status
+
+check-scan-shift-bad: $(KIT_MODELS)
+	@mkdir -p $(SCAN_DIR)/bad
+	@$(PYTHON) scripts/plant_fault.py --top aec_slice --fault tests/cases/scan_shift_bad/fault $(SCAN_SLICE_NETLIST) \
+	  $(SCAN_DIR)/bad/aec_slice.v
+	@if $(call scan_shift_run,$(SCAN_DIR)/bad,aec_slice,scan_shift_slice_tb,$(SCAN_DIR)/bad/aec_slice.v); then \
+	  echo "check-scan-shift-bad: the bad netlist passed"; exit 1; \
+	fi
+	@grep -q 'did not leave after' $(SCAN_DIR)/bad/sim.log || { echo "check-scan-shift-bad: no chain failed to shift"; exit 1; }
+	@echo "check-scan-shift-bad: failed as expected"
+
+# MEMORY BIST
+BIST_DIR := $(CHECKS_DIR)/bist_netlist
+BIST_TOP_NETLIST ?= $(TOP_NETLIST)
+BIST_SLICE_NETLIST ?= $(SLICE_NETLIST)
+BIST_BAD_MODEL := tests/cases/bist_netlist_bad/fakeram_256x128.sv
+
+check-bist-netlist: $(KIT_MODELS)
+	@$(call simulation_run,$(BIST_DIR)/good,$(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(SRAM_MODELS) \
+	  scripts/sim/bist_netlist_tb.sv,bist_netlist_tb,,BIST NETLIST PASS,^bist:)
+
+# The coefficient macros' model with one stuck bit
+check-bist-netlist-bad: $(KIT_MODELS)
+	@if $(call simulation_run,$(BIST_DIR)/bad,$(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(BIST_BAD_MODEL) \
+	    $(filter-out %/fakeram_256x128.sv,$(SRAM_MODELS)) scripts/sim/bist_netlist_tb.sv,bist_netlist_tb,,BIST NETLIST PASS,^bist:); then \
+	  echo "check-bist-netlist-bad: the faulty macro passed"; exit 1; \
+	fi
+	@grep -q 'FAIL bits 000111111' $(BIST_DIR)/bad/sim.log || { echo "check-bist-netlist-bad: no coefficient macro failed"; exit 1; }
+	@echo "check-bist-netlist-bad: failed as expected"
+
+# FOUR-STATE RESET
+XRESET_DIR := $(CHECKS_DIR)/xreset
+XRESET_NETLIST ?= build/aec_slice/synth/aec_slice.v
+XRESET_BENCH := scripts/sim/xreset_macro_monitor.sv scripts/sim/xreset_slice_tb.sv
+
+check-xreset: $(KIT_MODELS)
+	@$(call simulation_run,$(XRESET_DIR)/good,$(XRESET_NETLIST) $(SRAM_MODELS) $(XRESET_BENCH),xreset_slice_tb,,XRESET PASS,^xreset:)
+
+check-xreset-bad: $(KIT_MODELS)
+	@mkdir -p $(XRESET_DIR)/bad
+	@$(PYTHON) scripts/plant_fault.py --top aec_slice --fault tests/cases/xreset_bad/fault $(XRESET_NETLIST) \
+	  $(XRESET_DIR)/bad/aec_slice.v
+	@if $(call simulation_run,$(XRESET_DIR)/bad,$(XRESET_DIR)/bad/aec_slice.v $(SRAM_MODELS) $(XRESET_BENCH),xreset_slice_tb,,XRESET PASS,^xreset:); then \
+	  echo "check-xreset-bad: the bad netlist passed"; exit 1; \
+	fi
+	@grep -q 'smp_mic_ready x' $(XRESET_DIR)/bad/sim.log || { echo "check-xreset-bad: smp_mic_ready was not seen unknown"; exit 1; }
+	@echo "check-xreset-bad: failed as expected"
+
+# SHIFT AGAINST BIST POWER
+POWER_DIR := $(CHECKS_DIR)/shift_power
+SLICE_POWER_REPORT ?= build/signoff/aec_slice/report.json
+TOP_POWER_REPORT ?= build/signoff/aec_top/report.json
+
+shift_estimate = $(call layout_check,shift_power,$(1),$(2),POWER_DIR=$(POWER_DIR)/$(1),shift_power/$(1))
+
+check-shift-power:
+	@status=0; \
+	( $(call shift_estimate,aec_slice,$(SLICE_STAGE)) && \
+	  $(PYTHON) scripts/check_shift_power.py --level aec_slice --config signoff/aec_slice.toml \
+	    --report $(SLICE_POWER_REPORT) --shift $(POWER_DIR)/aec_slice ) || status=1; \
+	( $(call shift_estimate,aec_top,$(TOP_STAGE)) && \
+	  $(PYTHON) scripts/check_shift_power.py --level aec_top --config signoff/aec_top.toml \
+	    --report $(TOP_POWER_REPORT) --shift $(POWER_DIR)/aec_top --slice-shift $(POWER_DIR)/aec_slice ) || status=1; \
+	exit $$status
+
+# A BIST report whose logic draws less than shift
+check-shift-power-bad:
+	@$(call shift_estimate,aec_slice,$(SLICE_STAGE))
+	@if $(PYTHON) scripts/check_shift_power.py --level aec_slice --config tests/cases/shift_power_bad/power.toml \
+	    --report tests/cases/shift_power_bad/report.json --shift $(POWER_DIR)/aec_slice > $(POWER_DIR)/bad.log; then \
+	  cat $(POWER_DIR)/bad.log; echo "check-shift-power-bad: the bad report passed"; exit 1; \
+	fi
+	$(call expect_failure,check-shift-power-bad,tests/cases/shift_power_bad,$(POWER_DIR)/bad.log)
+
+# BENCHES IN VERILATOR
+# The check benches are linted against the RTL, so that they stay readable by
+# the sign-off bench's simulator
+LINT_VERILATOR := verilator --lint-only --timing --timescale 1ns/1ps -Wno-PINCONNECTEMPTY
+design_rtl = $(shell $(PYTHON) -c 'import glob, json, sys; files = json.load(open(sys.argv[1]))["files"]; \
+  print(" ".join(path for entry in files for path in sorted(glob.glob(entry))))' designs/$(1).json)
+
+lint-checks:
+	$(LINT_VERILATOR) --top-module scan_shift_slice_tb $(call design_rtl,aec_slice) $(RTL_MODELS) \
+	  scripts/sim/scan_shift_checker.sv scripts/sim/scan_shift_slice_tb.sv
+	$(LINT_VERILATOR) --top-module scan_shift_top_tb $(call design_rtl,aec_top) $(RTL_MODELS) \
+	  scripts/sim/scan_shift_checker.sv scripts/sim/scan_shift_top_tb.sv
+	$(LINT_VERILATOR) --top-module bist_netlist_tb $(call design_rtl,aec_top) $(RTL_MODELS) scripts/sim/bist_netlist_tb.sv
+	$(LINT_VERILATOR) --top-module xreset_slice_tb $(call design_rtl,aec_slice) $(RTL_MODELS) $(XRESET_BENCH)

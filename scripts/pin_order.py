@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+import textwrap
+
+STREAM_GROUPS = ("mic_in", "ref_in", "ref_out", "mic_out")
+
+# A pin shape seen from its placement point, for each DEF orientation
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+Pin = collections.namedtuple("Pin", "name direction layer x0 y0 x1 y1")
+
+
+# DEF READING
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if section is None:
+        sys.exit(f"pin_order: {path} has no PINS section")
+
+    pins = []
+    for entry in section.group(1).split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if name is None or "+ SPECIAL" in entry or re.search(r"USE (POWER|GROUND)", entry):
+            continue
+        shape = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"(?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if shape is None or place is None:
+            sys.exit(f"pin_order: pin {name.group(1)} is not placed")
+        direction = re.search(r"DIRECTION (\w+)", entry).group(1)
+        layer = shape.group(1)
+        corners = [ORIENTATIONS[place.group(3)](int(shape.group(i)), int(shape.group(i + 1)))
+                   for i in (2, 4)]
+        px, py = int(place.group(1)), int(place.group(2))
+        xs = [px + corner[0] for corner in corners]
+        ys = [py + corner[1] for corner in corners]
+        pins.append(Pin(name.group(1), direction, layer, min(xs), min(ys), max(xs), max(ys)))
+    return units, die, pins
+
+
+def port_and_bit(name):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    if match:
+        return match.group(1), match.group(2)
+    return name, ""
+
+
+def stream_group(name):
+    for group in STREAM_GROUPS:
+        if name.startswith(group + "_"):
+            return group
+    return None
+
+
+# CHECKS
+
+def north_edge_pins(die, pins):
+    top = die[3]
+    north = sorted((pin for pin in pins if pin.y1 >= top), key=lambda pin: pin.x0)
+    stream_pins = {pin.name for pin in pins if stream_group(pin.name)}
+    on_edge = {pin.name for pin in north}
+
+    errors = []
+    for name in sorted(stream_pins - on_edge):
+        errors.append(f"stream pin {name} is not on the north edge")
+    for name in sorted(on_edge - stream_pins):
+        errors.append(f"{name} is on the north edge but belongs to no stream")
+
+    order = []
+    for pin in north:
+        group = stream_group(pin.name)
+        if not order or order[-1] != group:
+            order.append(group)
+    if order != list(STREAM_GROUPS):
+        errors.append("stream groups run " + ", ".join(str(group) for group in order)
+                      + " from west to east, not " + ", ".join(STREAM_GROUPS))
+    if errors:
+        sys.exit("pin_order: " + "\n".join(errors))
+    return north
+
+
+# TABLE
+
+def microns(value, units, digits=3):
+    return f"{value / units:.{digits}f}"
+
+
+def write_rst(def_path, units, die, north, out):
+    layers = sorted({pin.layer for pin in north})
+    centres = [(pin.x0 + pin.x1) / 2 - die[0] for pin in north]
+    groups = [stream_group(pin.name) for pin in north]
+    gaps = {round(centres[i + 1] - centres[i]) for i in range(len(north) - 1) if groups[i] == groups[i + 1]}
+    if len(gaps) == 1:
+        spacing = f"neighbouring pins of a stream are {microns(gaps.pop(), units)} um apart"
+    else:
+        spacing = f"neighbouring pins of a stream are at least {microns(min(gaps), units)} um apart"
+    bit_orders = set()
+    for group in STREAM_GROUPS:
+        bits = [int(port_and_bit(pin.name)[1]) for pin in north if pin.name.startswith(group + "_data[")]
+        bit_orders.add("up" if bits == sorted(bits) else "down" if bits == sorted(bits, reverse=True) else "mixed")
+    bit_order = {"up": "from bit 0 in the west", "down": "from bit 31 in the west"}.get(
+        bit_orders.pop() if len(bit_orders) == 1 else "mixed", "in the order of the table")
+
+    design = (
+        "The north edge of ``aec_top`` faces the audio subsystem and carries the four audio streams and "
+        "no other pin. From west to east the streams are " + ", ".join(STREAM_GROUPS[:-1]) + " and "
+        + STREAM_GROUPS[-1] + f", and the data bits of each run {bit_order}. Every pin is on "
+        + " and ".join(layers) + f", {spacing}, and x is the centre of the pin from the west edge of the die."
+    )
+    source = (
+        f"This table is generated by ``scripts/pin_order.py`` from the placed top-level DEF ``{def_path}``, "
+        f"whose die is {microns(die[2] - die[0], units, 2)} x {microns(die[3] - die[1], units, 2)} um. "
+        "Do not edit it by hand, but run the script again after every top-level placement."
+    )
+    lines = ["North-edge pin order", "====================", "", textwrap.fill(design, 78), "",
+             textwrap.fill(source, 78), "", "Streams", "-------", ""]
+
+    summary = [("stream", "pins", "west pin", "east pin", "x from (um)", "x to (um)")]
+    for group in STREAM_GROUPS:
+        members = [index for index, pin in enumerate(north) if groups[index] == group]
+        summary.append((group, str(len(members)), north[members[0]].name, north[members[-1]].name,
+                        microns(centres[members[0]], units), microns(centres[members[-1]], units)))
+    lines += simple_table(summary)
+
+    lines += ["", "Pins, west to east", "------------------", ""]
+    rows = [("position", "pin", "bit", "direction", "x (um)")]
+    for position, pin in enumerate(north):
+        direction = {"INPUT": "in", "OUTPUT": "out"}.get(pin.direction, pin.direction.lower())
+        rows.append((str(position), pin.name, port_and_bit(pin.name)[1], direction,
+                     microns(centres[position], units)))
+    lines += simple_table(rows)
+
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def simple_table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = " ".join("=" * width for width in widths)
+    body = [" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return [rule, body[0], rule] + body[1:] + [rule]
+
+
+# MAIN
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the north-edge pin order of aec_top from its placed DEF.")
+    parser.add_argument("def_file", nargs="?", default="build/aec_top/place/aec_top.def")
+    parser.add_argument("out", nargs="?", default="doc/pin_order.rst")
+    args = parser.parse_args()
+
+    units, die, pins = read_def(args.def_file)
+    north = north_edge_pins(die, pins)
+    write_rst(args.def_file, units, die, north, args.out)
+    print(f"pin_order: {len(north)} pins on the north edge written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
