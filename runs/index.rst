@@ -1,0 +1,112 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the SS corner with the
+specification's 5% derates and 40 ps setup uncertainty; before the clock tree
+the clocks are ideal and wires are estimated from placement. Area is standard
+cell area without macros, taps and fill. A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 01
+     - aec_slice
+     - synthesis, LANES 1, 2, 4
+     - -196, -160, -257
+     - -21,024, -12,879, -37,859
+     - \-
+     - \-
+     - \-
+     - 16,185, 17,159, 19,532
+     - ``01-first-synthesis.rst``
+   * - 01
+     - aec_top
+     - synthesis
+     - -328
+     - -21,471
+     - \-
+     - \-
+     - \-
+     - 3,011
+     - ``01-first-synthesis.rst``
+   * - 02
+     - aec_slice
+     - global and detailed placement (LANES 2 netlist)
+     - +37.5
+     - 0
+     - \-
+     - 0
+     - \-
+     - 7,944
+     - ``02-first-placement.rst``
+   * - 02
+     - aec_top
+     - global and detailed placement
+     - -71.4
+     - -935.3
+     - \-
+     - 0
+     - \-
+     - 3,990
+     - ``02-first-placement.rst``
+   * - 03
+     - aec_slice
+     - detailed route, GDS, views
+     - +22.7
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 7,079
+     - ``03-slice-routed.rst``
+   * - 04
+     - aec_top
+     - global and detailed placement (reset staged)
+     - +54.5
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``04-top-reset-staging.rst``
+   * - 05
+     - aec_slice
+     - whole sign-off of the run 03 layout
+     - +30.5
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 7,079
+     - ``05-slice-whole-signoff.rst``
+   * - 06
+     - aec_slice
+     - rebuilt to GDS after the ADAPT = 0 fix
+     - +33.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 7,077
+     - ``06-slice-adapt-fix.rst``
+   * - 07
+     - aec_top
+     - detailed route, GDS (layout report)
+     - +92.8
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 5,273
+     - ``07-top-routed.rst``
