@@ -18,10 +18,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 # FLOORPLAN
 set die_aspect 3.0
 set target_utilization 0.53
-# Growth from the scan netlist to the routed one (the kit sees 8 to 24%)
-set repair_growth 0.16
-# The macros want about 50 ps of hold on every input at every corner
-set sram_hold_buffers 5
+# Growth from the scan netlist to the routed one, hold buffers at the
+# macros aside: about 5% in runs 03 and 06, which met timing at the slow corner
+set repair_growth 0.06
+# The macros want about 50 ps of hold on every input at every corner; runs 03
+# and 06 placed about two buffers an input
+set sram_hold_buffers 2
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set core_margin 1.08
 set macro_keepout 2.0
