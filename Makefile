@@ -20,7 +20,7 @@ help:
 # FUNCTION
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/$$level.function || exit 1; \
 	done
 
