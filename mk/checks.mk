@@ -18,13 +18,13 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
 .PHONY: checks checks-bad check-slvt check-slvt-bad check-holdbuf check-holdbuf-bad check-clocks check-clocks-bad \
   check-flat-timing check-flat-timing-bad flat-timing-preview check-scan-shift check-scan-shift-bad \
   check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad check-shift-power check-shift-power-bad \
-  lint-checks
+  bump-sources check-bump-sources check-bump-sources-bad lint-checks
 
 checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-netlist check-xreset \
-  check-shift-power
+  check-shift-power check-bump-sources
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
-  check-bist-netlist-bad check-xreset-bad check-shift-power-bad
+  check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad
 
 $(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
 $(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))
@@ -89,13 +89,17 @@ FLAT_CORNERS := slow fast
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 
 # Arguments: mode, corner, environment, log name, verdict expected (pass or preview)
-flat_run = ( mkdir -p $(FLAT_DIR); log=$(FLAT_DIR)/$(4).log; \
-  MODE=$(1) CORNER=$(2) STAGE=$(TOP_STAGE) $(3) $(call check_layout,scripts/check_flat_timing.tcl) > $$log 2>&1; status=$$?; \
+flat_run = ( mkdir -p $(FLAT_DIR); log=$(FLAT_DIR)/$(4).log; reference=$(FLAT_DIR)/reference.$(4).txt; \
+  MODE=$(1) CORNER=$(2) STAGE=$(TOP_STAGE) PORT_REFERENCE_OUT=$$reference \
+    $(call check_layout,scripts/port_reference.tcl) > $(FLAT_DIR)/reference.$(4).log 2>&1 \
+    || { tail -3 $(FLAT_DIR)/reference.$(4).log; echo "check_flat_timing: $(1) at $(2) FAILED, no port reference"; exit 1; }; \
+  MODE=$(1) CORNER=$(2) STAGE=$(TOP_STAGE) PORT_REFERENCE=$$reference $(3) \
+    $(call check_layout,scripts/check_flat_timing.tcl) > $$log 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL) ' $$log | sed 's/^/  /'; \
   if grep -E $(CHECK_UNMATCHED) $$log | sed 's/^/  /' | grep .; then status=1; fi; \
   if [ "$(5)" = preview ] && [ $$status -eq 2 ]; then \
     echo "flat timing preview: $(1) at $(2) done, log in $$log"; \
-  elif [ "$(5)" = pass ] && [ $$status -eq 0 ] && grep -q '^check_flat_timing: $(1) at $(2) passed$$' $$log; then \
+  elif [ "$(5)" = pass ] && [ $$status -eq 0 ] && grep -q "^check_flat_timing: $(1) at $(2) passed\$$" $$log; then \
     echo "check_flat_timing: $(1) at $(2) passed"; \
   else \
     grep -i -m 3 'error' $$log | sed 's/^/  /'; \
@@ -113,7 +117,7 @@ check-flat-timing:
 
 # Until the top is routed, a preview times the top's netlist from an earlier
 # stage on ideal top-level wires with the routed slices. It is no result.
-PREVIEW_STAGE ?= clock
+PREVIEW_STAGE ?= cts
 PREVIEW_NETLIST := $(FLAT_DIR)/aec_top.$(PREVIEW_STAGE).v
 
 $(PREVIEW_NETLIST): build/aec_top/$(PREVIEW_STAGE)/aec_top.def scripts/layout_netlist.tcl
@@ -131,11 +135,12 @@ flat-timing-preview: $(PREVIEW_NETLIST)
 	done; \
 	exit $$status
 
-# Slice 5 three times slower than its netlist says. Setup at the fast corner
-# passes without the fault, so the flat run must see it.
-check-flat-timing-bad: $(PREVIEW_NETLIST)
-	@$(call flat_run,func,fast,PREVIEW=1 TOP_NETLIST=$(PREVIEW_NETLIST) \
-	  FAULTS=tests/cases/flat_timing_bad/faults.tcl,flat_timing_bad,preview) || exit 1
+# Slice 5 three times slower than its netlist says, on the routed top. Setup
+# at the fast corner passes without the fault, so the flat run must see it.
+check-flat-timing-bad:
+	@if $(call flat_run,func,fast,FAULTS=tests/cases/flat_timing_bad/faults.tcl,flat_timing_bad,pass); then \
+	  echo "check-flat-timing-bad: the slowed slice passed"; exit 1; \
+	fi
 	$(call expect_failure,check-flat-timing-bad,tests/cases/flat_timing_bad,$(FLAT_DIR)/flat_timing_bad.log)
 
 # NETLIST SIMULATIONS
@@ -248,6 +253,27 @@ check-shift-power-bad:
 	  cat $(POWER_DIR)/bad.log; echo "check-shift-power-bad: the bad report passed"; exit 1; \
 	fi
 	$(call expect_failure,check-shift-power-bad,tests/cases/shift_power_bad,$(POWER_DIR)/bad.log)
+
+# SUPPLY FEED POINTS
+# The top's feed points for the drop check are generated from its routed M9
+# straps and committed; they must match the layout that sign-off reads.
+BUMP_SOURCES := signoff/aec_top.power.toml
+TOP_DEF = build/aec_top/$(TOP_STAGE)/aec_top.def
+
+bump-sources: $(TOP_DEF)
+	$(PYTHON) scripts/bump_sources.py --def $(TOP_DEF) --out $(BUMP_SOURCES)
+
+check-bump-sources:
+	$(PYTHON) scripts/bump_sources.py --def $(TOP_DEF) --out $(BUMP_SOURCES) --check
+
+# The committed file with one feed point moved
+check-bump-sources-bad:
+	@mkdir -p $(CHECKS_DIR)/bump_sources
+	@sed '0,/\["M9", /s//["M9", 1/' $(BUMP_SOURCES) > $(CHECKS_DIR)/bump_sources/bad.toml
+	@if $(PYTHON) scripts/bump_sources.py --def $(TOP_DEF) --out $(CHECKS_DIR)/bump_sources/bad.toml --check; then \
+	  echo "check-bump-sources-bad: the moved feed point passed"; exit 1; \
+	fi
+	@echo "check-bump-sources-bad: failed as expected"
 
 # BENCHES IN VERILATOR
 # The check benches are linted against the RTL, so that they stay readable by

@@ -53,21 +53,72 @@ link_design aec_top
 # The top's constraints of the mode, behind the built trees. The slice's own
 # constraints derate the SRAMs' typical-only views by 10%, which the top's do
 # not, so the same derate is applied here.
+# The port budgets count from the registers that the top's own timing picks
+# (scripts/port_reference.tcl, the slices as hard blocks). Flat, the slices'
+# registers would join the mean clock arrival and move the reference deep
+# into the slices, which the chip's budgets do not do. The constraint files
+# are copied with those pins in place of the mean.
+set reference_file [setting PORT_REFERENCE build/checks/flat_timing/reference.$mode.$corner.txt]
+if {![file exists $reference_file]} {
+  fail inputs "$reference_file is missing, so the port budgets have no reference"
+  puts "check_flat_timing: $mode at $corner FAILED (missing inputs)"
+  exit 1
+}
+set references {}
+set handle [open $reference_file]
+foreach line [split [read $handle] \n] {
+  if {[llength $line] == 2} {
+    dict set references {*}$line
+  }
+}
+close $handle
+set sdc_dir [file dirname $reference_file]/sdc.$mode.$corner
+file mkdir $sdc_dir
+set replaced 0
+foreach file [glob constraints/aec_top/*.sdc] {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach clock [regexp -all -inline -- {\[at_mean_arrival (\w+)\]} $text] {
+    if {[string match {\[*} $clock]} continue
+    if {![dict exists $references $clock]} {
+      fail inputs "$reference_file gives no reference pin for $clock"
+      continue
+    }
+    # Brackets in a register's name are escaped, or get_pins takes them as a set
+    set pin [string map {[ \\[ ] \\]} [dict get $references $clock]]
+    set call "\[at_mean_arrival $clock\]"
+    incr replaced [regexp -all -- [string map {[ \\[ ] \\]} $call] $text]
+    set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+  }
+  set handle [open $sdc_dir/[file tail $file] w]
+  puts -nonewline $handle $text
+  close $handle
+}
+if {$replaced == 0} {
+  fail inputs "no port budget in constraints/aec_top counts from at_mean_arrival, so nothing was replaced"
+}
+if {$failures > 0} {
+  puts "check_flat_timing: $mode at $corner FAILED (port references)"
+  exit 1
+}
+puts "NOTE port references: [join [lmap {clock pin} $references {string cat $clock " " $pin}] {, }]"
+
 set ::clock_tree_built 1
-read_sdc constraints/aec_top/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
+dict for {clock pin} $references {
+  set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+  if {[llength $found] != 1} {
+    fail inputs "the reference pin $pin of $clock names [llength $found] pins in the flat netlist"
+  }
+}
 set_propagated_clock [all_clocks]
 set sram_cells [get_lib_cells [lmap cell $slice_macros { string cat */ $cell }]]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Outside shift the slice's constraints also cut its scan ports, since scan
-# data moves only in shift. Flat, those ports are hierarchical pins between
-# the lockup latch at one slice's chain end and the next slice's first scan
-# flop, so the same cut is made through them.
-if {$mode ne "shift"} {
-  set_false_path -through [get_pins u_slice*/scan_in*]
-  set_false_path -through [get_pins u_slice*/scan_out*]
-}
+# Outside shift the top's constraints cut the slices' scan ports (scan data
+# moves only in shift); flat, they are the same hierarchical pins.
 
 # PARASITICS
 if {!$preview} {
