@@ -1,4 +1,4 @@
-include = "signoff/aec_top.limits.toml"
+include = ["signoff/aec_top.limits.toml", "signoff/aec_top.power.toml"]
 design = "designs/aec_top.json"
 
 [files]
@@ -40,6 +40,11 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a top scan segment changes clock domain and where it enters slice 0's chain on a later clock branch"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,5 @@
 # CLOCK
-set core_period [dict get {func 1250 capture 1250 bist 1250 shift 10000} $timing_mode]
+set core_period [dict get {func 1250 capture 1250 bist 1250 shift 10000 view 1250} $timing_mode]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -17,8 +17,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # TEST STRAPS
 # The tester holds scan_en and test_mode for the whole of each mode
-set_case_analysis [expr {$timing_mode eq "shift"}] [get_ports scan_en]
-set_case_analysis [expr {$timing_mode in {shift capture}}] [get_ports test_mode]
+# (the timing views leave them free, so that they carry the arcs of every mode)
+if {$timing_mode ne "view"} {
+  set_case_analysis [expr {$timing_mode eq "shift"}] [get_ports scan_en]
+  set_case_analysis [expr {$timing_mode in {shift capture}}] [get_ports test_mode]
+}
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -48,7 +51,7 @@ if {$timing_mode eq "shift"} {
   # In shift every register loads its scan input, so the top holds the spine inputs and ignores the spine outputs
   set_false_path -from $spine_inputs
   set_false_path -to $spine_outputs
-} else {
+} elseif {$timing_mode ne "view"} {
   # Scan data moves only in shift, so the chain ends carry nothing in the other modes
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]

@@ -79,6 +79,9 @@ if {$timing_mode eq "shift"} {
   # Scan data moves only in shift, so the chain ends carry nothing in the other modes
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
+  # The slices' timing views carry their scan ports' arcs for shift, which carry nothing here either
+  set_false_path -through [get_pins u_slice*/scan_in*]
+  set_false_path -through [get_pins u_slice*/scan_out*]
 
   # CLOCK CROSSINGS
   # Every crossing goes through aec_sync or a handshake built on it. The data of a crossing must settle within one period of the

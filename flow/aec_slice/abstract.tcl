@@ -38,11 +38,11 @@ foreach file [glob [file dirname $sdc_file]/*.sdc] {
 
 if {$source_stage eq "final"} {
   set ::clock_tree_built 1
-  read_sdc $model_sdc_dir/[file tail $sdc_file]
+  read_sdc $model_sdc_dir/[file tail $view_sdc_file]
   set_propagated_clock [all_clocks]
   read_spef $build_dir/final/$design.spef
 } else {
-  read_sdc $model_sdc_dir/[file tail $sdc_file]
+  read_sdc $model_sdc_dir/[file tail $view_sdc_file]
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }

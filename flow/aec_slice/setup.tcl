@@ -4,6 +4,8 @@ set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set build_dir [setting AEC_SLICE_BUILD build/aec_slice]
 set netlist [setting AEC_SLICE_NETLIST $build_dir/synth/aec_slice.v]
 set sdc_file [setting AEC_SLICE_SDC constraints/aec_slice/func.sdc]
+# The timing views carry the arcs of every mode (scan ports included)
+set view_sdc_file constraints/aec_slice/view.sdc
 
 # LIBRARIES
 set vt_flavors {R L SL}

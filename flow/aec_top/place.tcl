@@ -21,7 +21,7 @@ global_placement -density $place_density
 # Each clock domain is cut into four runs of equal count along a serpentine
 # from west to east. Top segment i takes run i of every domain in the order
 # tck, cfg_clk, core_clk, with a lockup latch at each change, and then enters
-# slice 0's chain i. The slices follow in the interface's order.
+# slice 0's chain i through a lockup latch. The slices follow in the interface's order.
 set block [ord::get_db_block]
 set flops [scan_flops $scan_domains]
 set runs {}
@@ -41,7 +41,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach clock $scan_domains {
     lappend segment {*}[lindex [dict get $runs $clock] $chain]
   }
-  lassign [stitch_chain $chain [$block findBTerm "scan_in\[$chain\]"] $segment $lockup_cell] source
+  lassign [stitch_chain $chain [$block findBTerm "scan_in\[$chain\]"] $segment $lockup_cell] source last_clock last_inst
+  # The segment ends on the west column's early branch and slice 0 lies on a
+  # late tap, so the chain changes clock branch there: a lockup latch on the
+  # launching clock holds the data for half a period.
+  set latch [add_lockup $lockup_cell [port_net [clock_port $last_clock]] $last_inst "scan_lockup_${chain}_slices"]
+  scan_link $source [$latch findITerm D]
+  set source [$latch findITerm Q]
   foreach id $slice_chain_order {
     set slice [dict get $slices $id]
     scan_link $source [$slice findITerm "scan_in\[$chain\]"]
