@@ -76,15 +76,17 @@ proc report_placed {stage_dir chains} {
   report_cell_usage -verbose > $stage_dir/cell_usage.rpt
 }
 
-# An unconstrained endpoint or an unconnected supply stops the flow. Scan
-# inputs are left out: the functional constraints cut the chain inputs, and
-# the shift mode's constraints time them.
+# An unconstrained endpoint or an unconnected supply stops the flow. The scan
+# chain is left out: the functional constraints cut the flops' scan inputs,
+# the hard blocks' scan inputs and the scan outputs, and the shift mode's
+# constraints time them.
 proc check_placed_design {stage_dir power_net ground_net} {
   check_setup -unconstrained_endpoints -verbose > $stage_dir/unconstrained.rpt
   set handle [open $stage_dir/unconstrained.rpt]
   set unconstrained {}
   foreach line [split [read $handle] \n] {
-    if {[regexp {^\s+(\S+)$} $line -> pin] && ![string match */SI $pin]} {
+    if {[regexp {^\s+(\S+)$} $line -> pin]
+        && ![string match */SI $pin] && ![string match {*/scan_in\[*\]} $pin] && ![string match {scan_out\[*\]} $pin]} {
       lappend unconstrained $pin
     }
   }
