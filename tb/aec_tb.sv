@@ -1025,16 +1025,11 @@ module aec_tb;
     restart_traffic(mic_frame_start[2], ref_frame_start[2]);
     wait_delivered(2, 2);
 
-    // Scan shift holds every chip enable low, so a run with scan_en high reads back stale words and
-    // every selected macro must fail. A core reset then clears the SRAMs for the traffic after it.
-    enter_phase("bist: all macros with the chip enables held low");
+    // A core reset then clears the SRAMs for the traffic after it. This bench also runs on the scan-inserted
+    // netlists, where scan_en high shifts every chain, so it never raises scan_en: the chip enables that scan
+    // shift holds low are checked by the slice's memory BIST unit test.
+    enter_phase("bist: core reset after BIST");
     @(negedge core_clk);
-    scan_en = 1'b1;
-    mbist_control(9'h1FF, 1'b0);
-    mbist_control(9'h1FF, 1'b1);
-    mbist_wait("chip enables held low", -1, 1'b0, 1'b0, {72{1'b1}});
-    @(negedge core_clk);
-    scan_en = 1'b0;
     rst_n = 1'b0;
     restart_traffic(0, 0);
     repeat (8) @(negedge core_clk);

@@ -21,6 +21,7 @@ module aec_mbist_fault_tb;
   logic        res_last;
   logic [31:0] res_data;
   logic [3:0]  scan_out;
+  logic        scan_en = 1'b0;
 
   aec_slice #(
     .LANES (LANES)
@@ -51,7 +52,7 @@ module aec_mbist_fault_tb;
     .bist_sel       (bist_sel),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .test_mode      (1'b0),
     .scan_in        (4'd0),
     .scan_out       (scan_out)
@@ -120,6 +121,31 @@ module aec_mbist_fault_tb;
     run(ALL & ~HISTORY, 9'h000);
     run(HISTORY, HISTORY);
     run(9'h000, 9'h000);
+
+    // Scan shift holds every chip enable low, so a run with scan_en high reads back stale words and
+    // every selected macro fails. A core reset then clears the SRAMs, and the next run passes again.
+    scan_en = 1'b1;
+    bist_sel = ALL;
+    bist_run = 1'b1;
+    begin
+      int start = cycle;
+      while (!bist_done && cycle - start < 5000)
+        @(negedge clk);
+    end
+    if (!bist_done || bist_fail !== ALL) begin
+      failures++;
+      $display("FAIL: with scan_en high, done %0b, fail %09b, expected %09b", bist_done, bist_fail, ALL);
+    end else begin
+      $display("scan_en high: every macro fails, fail %09b", bist_fail);
+    end
+    bist_run = 1'b0;
+    @(negedge clk);
+    scan_en = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    core_rst_n = 1'b1;
+    wait_clear();
+    run(ALL, HISTORY);
 
     // A run cut short ends without done and still clears
     bist_sel = ALL;
