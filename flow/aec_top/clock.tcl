@@ -40,6 +40,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set block [ord::get_db_block]
 set slices [slices_by_id $slice_master]
 set root_net [port_net core_clk]
+# The lockup latch at the end of each top segment takes the leaf clock of the
+# flop that launches into it once the trees stand (see SCAN LOCKUPS below),
+# so it stays out of the trees and off the pin's net meanwhile. With the
+# latches among the west tree's sinks the builder made that tree 17 levels
+# deep and about 670 ps later (run 08).
+set segment_lockups {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set latch [$block findInst "scan_lockup_${chain}_slices"]
+  if {$latch eq "NULL"} {
+    error "cts: top segment $chain has no lockup latch before slice 0"
+  }
+  [$latch findITerm CLK] disconnect
+  lappend segment_lockups $latch
+}
 set spine_clocks {}
 set west_clocks {}
 foreach iterm [$root_net getITerms] {
@@ -287,8 +301,19 @@ lappend lines [format "port registers: %d of %d core_clk registers from %.1f to 
 # every hop hands its bit to a register clocked no later, give or take the
 # width of a band.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set count [order_scan_run "scan_in\[$chain\]" core_clk func_fast $scan_order_band [[dict get $slices 0] findITerm "scan_in\[$chain\]"]]
+  set count [order_scan_run "scan_in\[$chain\]" core_clk func_fast $scan_order_band \
+    [[lindex $segment_lockups $chain] findITerm D]]
   lappend lines "scan chain $chain: $count core_clk flops laid again by clock arrival"
+}
+
+# SCAN LOCKUPS
+# Each segment's last lockup latch joins the leaf clock net of the flop that
+# now launches into it, through any buffers on the chain
+foreach latch $segment_lockups {
+  set flop [chain_driver [[$latch findITerm D] getNet]]
+  set clock_net [[$flop findITerm CLK] getNet]
+  [$latch findITerm CLK] connect $clock_net
+  lappend lines "[$latch getName]: clocked with [$flop getName] on [$clock_net getName]"
 }
 write_report $stage_dir/branches.rpt $lines
 detailed_placement

@@ -273,6 +273,28 @@ proc order_scan_run {input_port clock scene band after_run} {
   return [llength $run]
 }
 
+# The register that drives a scan net, through any buffers and inverters
+proc chain_driver {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "chain_driver: [$net getName] has no driving cell"
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      error "chain_driver: [$net getName] is driven by [$driver getName], neither a register nor a buffer"
+    }
+    set net [[cell_input $driver] getNet]
+  }
+}
+
 proc remove_unloaded_buffers {} {
   set removed 1
   while {$removed > 0} {
