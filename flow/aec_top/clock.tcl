@@ -119,7 +119,9 @@ set nodes [list $west_node $east_node]
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $tap_x $column]
   set node [lindex $nodes [expr {$column / 2}]]
-  set count [expr {int(ceil(abs($x - $node) / $trunk_pitch))}]
+  # At least one repeater a column, so that each tap has a driver and a short
+  # leg of its own: two taps on one net came 21 ps apart once routed (run 08)
+  set count [expr {max(2, int(ceil(abs($x - $node) / $trunk_pitch)))}]
   set x_before [expr {$node + ($x - $node) * ($count - 1) / double($count)}]
   set branch_net [clock_repeaters clk_trunk_column$column $trunk_cell [lindex $half_nets [expr {$column / 2}]] \
     $node $x_before $spine_y [expr {$count - 1}]]
