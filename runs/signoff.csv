@@ -1,0 +1,15 @@
+name,figure,value
+aec_slice,bench_frame_cycles,16168
+aec_slice,bench_frame_latency_cycles,19450
+aec_slice,cell_area_um2,7059.07
+aec_slice,core_area_um2,32359.1
+aec_slice,die_area_um2,33264.3
+aec_slice,excepted_endpoints,158
+aec_slice,exceptions,6
+aec_slice,hold_slack_ns,0.0059
+aec_slice,period_ns,1.25
+aec_slice,power_mw,41.6132
+aec_slice,setup_slack_ns,0.034389
+aec_slice,synth_cells,40805
+aec_slice,timed_endpoints,71333
+aec_slice,wire_length_um,383800
