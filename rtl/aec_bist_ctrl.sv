@@ -146,7 +146,14 @@ module aec_bist_ctrl (
       bist_select <= select_seen;
   end
 
-  assign busy = (state != IDLE);
+  // BUSY crosses into tck, so it leaves a register and never a decode of the state
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      busy <= 1'b0;
+    else
+      busy <= (state != IDLE);
+  end
+
   assign hold_inputs = (state != IDLE);
   assign hold_merge = (state == MERGE) || (state == DROP) || (state == RUN) || (state == CLEAR);
   assign bist_run = (state == RUN);
