@@ -38,9 +38,18 @@ module aec_sram_gram (
   );
 
   // A single-port macro takes one access a cycle, so a read and a write must never meet.
-  // The requesters are unknown until the slice reset reaches them, so the check waits for its
-  // release and from then on also fails on an unknown enable.
-  read_write_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The requesters are unknown, or random in a two-state run, until the slice reset first
+  // reaches them, so the check waits for that reset to end and from then on also fails on an
+  // unknown enable.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      reset_seen <= 1'b1;
+
+  read_write_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(rd_en && wr_en));
+`endif
 
 endmodule
