@@ -40,9 +40,8 @@ set_input_delay {*}$outside -min 0 $stream_inputs
 set_output_delay {*}$outside -max 560 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
-# SCAN
-set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# SCAN OUTPUTS
+# Each chain ends in slice 4's lockup latch on core_clk
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
@@ -61,6 +60,11 @@ set_input_delay {*}$outside -max 8000 [get_ports {tms tdi}]
 set_input_delay {*}$outside -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$outside -max 8000 [get_ports tdo]
 set_output_delay {*}$outside -min 0 [get_ports tdo]
+
+# SCAN INPUTS
+# Each chain starts with the TAP's tck registers, so the inputs count from tck and their cut outside shift crosses no clock
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
 # ASYNCHRONOUS RESETS
 # Each reset pin is asynchronous to every clock. It is bounded by one period of the clock that it resets, and its hold and
