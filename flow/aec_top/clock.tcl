@@ -310,11 +310,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # SCAN LOCKUPS
 # Each segment's last lockup latch joins the leaf clock net of the flop that
-# now launches into it, through any buffers on the chain
+# now launches into it (through any buffers on the chain) and moves next to
+# that flop, which the reorder may have taken from far off. Latch 3 stood
+# far from its leaf and saw 1.7 ns of clock slew (run 09).
 foreach latch $segment_lockups {
   set flop [chain_driver [[$latch findITerm D] getNet]]
   set clock_net [[$flop findITerm CLK] getNet]
   [$latch findITerm CLK] connect $clock_net
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
   lappend lines "[$latch getName]: clocked with [$flop getName] on [$clock_net getName]"
 }
 write_report $stage_dir/branches.rpt $lines
