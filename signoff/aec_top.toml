@@ -46,11 +46,68 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) where a top scan segment changes clock domain and where it enters slice 0's chain on a later clock branch"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers, so bits [1:0] are ignored (interface, Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest register, DELTA, has 29 bits; unused bits ignore writes (interface, Registers)"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["capture"]
+reason = "in test_mode the reset synchronizers are bypassed from the pins, so the tester's rst_n and cfg_rst_n act directly (specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_n", "u_core_reset.stage2_n", "u_port_reset.stage1_n", "u_port_reset.stage2_n"]
+reason = "rst_n is released through two-flop aec_reset_sync chains in core_clk: the core's and the stream ports' own"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.stage1_n", "u_cfg_reset.stage2_n"]
+reason = "cfg_rst_n is released through a two-flop aec_reset_sync chain in cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+reason = "assertion passes through the synchronizers' clear at once, so registers and clock-gate enables behind them see the reset asynchronously; they reset synchronously and the reset is held for at least four clock edges (specification, Clocks, resets and modes), so a first sample that misses is taken again, and release is synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.instruction", "u_tap.mbist_control", "u_tap.state", "u_tap.tdo"]
+reason = "trst_n resets the TAP state, instruction, MBIST_CTRL update stage and tdo directly, so that the TAP answers from the first TCK edge (IEEE 1149.1, review finding S6); the release is safe because tms is held high while trst_n rises, which keeps the state machine in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.busy", "u_bist_ctrl.done", "u_clear_handshake.acknowledge", "u_clear_handshake.request", "u_config_handshake.acknowledge", "u_config_handshake.request", "u_core_regs.status", "u_tap.mbist_control"]
+reason = "two-flop aec_sync into the other domain: BIST busy and done into tck, MBIST_CTRL into core_clk (sampled long after the synchronized START), STATUS into cfg_clk, and the toggles of the configuration and clear handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.fail"]
+to = ["u_tap.fail_held"]
+reason = "a slice's fail bits settle before its DONE and then hold; the TAP loads them only while the synchronized DONE is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_handshake.hold", "u_clear_handshake.hold"]
+to = ["u_config_handshake.dst_data", "u_clear_handshake.dst_data"]
+reason = "handshake data held in the source domain until acknowledged; the destination loads it on the synchronized request toggle"
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "the top's scan segments and lockup latches are inserted by the layout flow"
+reason = "the top's scan segments and lockup latches are inserted by the layout flow, which rewires the slices' scan inputs into the chains"
 
 # Drop is judged at BIST power, with every macro active and the slices in parallel
 [power]
