@@ -18,13 +18,13 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
 .PHONY: checks checks-bad check-slvt check-slvt-bad check-holdbuf check-holdbuf-bad check-clocks check-clocks-bad \
   check-flat-timing check-flat-timing-bad flat-timing-preview check-scan-shift check-scan-shift-bad \
   check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad check-shift-power check-shift-power-bad \
-  bump-sources check-bump-sources check-bump-sources-bad lint-checks
+  bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks
 
 checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-netlist check-xreset \
-  check-shift-power check-bump-sources
+  check-shift-power check-bump-sources check-ir-top
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
-  check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad
+  check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad
 
 $(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
 $(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))
@@ -245,7 +245,7 @@ check-shift-power:
 	    --report $(TOP_POWER_REPORT) --shift $(POWER_DIR)/aec_top --slice-shift $(POWER_DIR)/aec_slice ) || status=1; \
 	exit $$status
 
-# A BIST report whose logic draws less than shift
+# A BIST report with little logic power and a drop limit that shift cannot meet
 check-shift-power-bad:
 	@$(call shift_estimate,aec_slice,$(SLICE_STAGE))
 	@if $(PYTHON) scripts/check_shift_power.py --level aec_slice --config tests/cases/shift_power_bad/power.toml \
@@ -274,6 +274,29 @@ check-bump-sources-bad:
 	  echo "check-bump-sources-bad: the moved feed point passed"; exit 1; \
 	fi
 	@echo "check-bump-sources-bad: failed as expected"
+
+# TOP DROP WITH SPREAD SLICE CURRENT
+# Stands in for the sign-off drop check at the top, which puts each slice's
+# whole current on one node. Needs the top's sign-off power report.
+IR_TOP_DIR := $(CHECKS_DIR)/ir_top
+ir_top_run = ( mkdir -p $(IR_TOP_DIR); log=$(IR_TOP_DIR)/$(2).log; \
+  NET=$(1) OUT=$(IR_TOP_DIR) $(3) $(OPENROAD_BATCH) scripts/ir_top_spread.tcl > $$log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|NOTE) ' $$log | sed 's/^/  /'; \
+  if [ $$status -eq 0 ] && grep -q '^ir_top_spread: $(1) passed$$' $$log; then echo "ir_top_spread: $(1) passed"; \
+  else echo "ir_top_spread: $(1) FAILED, log in $$log"; exit 1; fi )
+
+check-ir-top:
+	@status=0; \
+	$(call ir_top_run,VDD,VDD,) || status=1; \
+	$(call ir_top_run,VSS,VSS,) || status=1; \
+	exit $$status
+
+# One bump a rail in the die's corner
+check-ir-top-bad:
+	@if $(call ir_top_run,VDD,bad,SOURCES=tests/cases/ir_top_bad/power.toml); then \
+	  echo "check-ir-top-bad: the single bump passed"; exit 1; \
+	fi
+	$(call expect_failure,check-ir-top-bad,tests/cases/ir_top_bad,$(IR_TOP_DIR)/bad.log)
 
 # BENCHES IN VERILATOR
 # The check benches are linted against the RTL, so that they stay readable by

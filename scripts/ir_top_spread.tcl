@@ -1,0 +1,198 @@
+# Static drop of the routed top with each slice's current spread over the
+# vias that join the top's M7 straps to the slice's M6 supply pins. The
+# sign-off drop check puts a hardened block's whole current on one grid node,
+# which for a 59 mA slice is no picture of the chip. Everything else follows
+# that check: the top's own cells at the power of the sign-off's BIST run,
+# each slice at the power of its recorded sign-off run (runs/signoff.csv), the bumps of
+# signoff/aec_top.power.toml as the only sources, and the kit's sheet and via
+# resistances.
+#
+# Environment: NET (VDD or VSS), OUT (folder), SOURCES (feed points). Prints "PASS drop" or
+# "FAIL drop" and exits 1 on a miss or when an input is missing.
+set net_name [expr {[info exists ::env(NET)] ? $::env(NET) : "VDD"}]
+set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/checks/ir_top"}]
+set limit_pct 1.6
+set volts 0.7
+file mkdir $out
+
+proc fail {message} {
+  puts "FAIL drop: $message"
+  puts "ir_top_spread: $::net_name FAILED"
+  exit 1
+}
+
+# INPUTS
+set platform $::env(FLOW_HOME)/platforms/asap7
+set top_power build/signoff/aec_top/power/instances.tsv
+set slice_record runs/signoff.csv
+set sources_file [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signoff/aec_top.power.toml"}]
+foreach file [list build/aec_top/final/aec_top.def build/aec_slice/views/aec_slice.lef $top_power $slice_record $sources_file] {
+  if {![file exists $file]} {
+    fail "$file is missing"
+  }
+}
+
+# LAYOUT
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
+  read_lef $platform/lef/$macro.lef
+}
+read_lef build/aec_slice/views/aec_slice.lef
+
+# The load cell carries one supply pin on M6. It is read as a LEF before the
+# design, so that the timer knows it as a cell.
+set load_lef $out/aec_ir_load.lef
+set handle [open $load_lef w]
+puts $handle "VERSION 5.8 ;"
+foreach {supply use} {VDD POWER VSS GROUND} {
+  puts $handle "MACRO aec_ir_load_$supply\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.054 BY 0.27 ;"
+  puts $handle "  PIN $supply\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;\n        RECT 0 0 0.054 0.27 ;\n    END\n  END $supply"
+  puts $handle "END aec_ir_load_$supply"
+}
+puts $handle "END LIBRARY"
+close $handle
+read_lef $load_lef
+read_def build/aec_top/final/aec_top.def
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set net [$block findNet $net_name]
+
+source scripts/kit_resistance.tcl
+set_pdnsim_net_voltage -net VDD -voltage $volts
+set_pdnsim_net_voltage -net VSS -voltage 0
+
+# TOP CELLS
+set handle [open $top_power]
+gets $handle
+set top_watts 0.0
+while {[gets $handle line] >= 0} {
+  lassign [split $line \t] name cell internal switching leakage total
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $total == 0.0} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  psm::set_inst_power $inst [sta::cmd_scene] $total
+  set top_watts [expr {$top_watts + $total}]
+}
+close $handle
+
+# SLICES
+# Each slice's power goes on load cells, one at each via between a top M7
+# strap and the slice's M6 pins of this net, with its pin on that via's M6
+# footprint.
+set handle [open $slice_record]
+set record [read $handle]
+close $handle
+if {![regexp {(?n)^aec_slice,power_mw,([0-9.eE+-]+)$} $record -> slice_mw]} {
+  fail "$slice_record gives no power_mw of aec_slice"
+}
+set load [[ord::get_db] findMaster aec_ir_load_$net_name]
+
+set slice_watts 0.0
+set loads 0
+foreach slice [$block getInsts] {
+  if {![[$slice getMaster] isBlock]} {
+    continue
+  }
+  set box [$slice getBBox]
+  set points {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$shape getTechVia]
+      }
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6"} {
+        continue
+      }
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        lappend points $x $y
+      }
+    }
+  }
+  set count [expr {[llength $points] / 2}]
+  if {$count == 0} {
+    fail "no M6 via of $net_name over [$slice getName]"
+  }
+  set each [expr {$slice_mw * 1e-3 / $count}]
+  foreach {x y} $points {
+    set cell [odb::dbInst_create $block $load aec_ir_load_[incr loads]]
+    $cell setLocation [expr {$x - 27}] [expr {$y - 135}]
+    $cell setPlacementStatus FIRM
+    [$cell findITerm $net_name] connect $net
+    psm::set_inst_power $cell [sta::cmd_scene] $each
+  }
+  set slice_watts [expr {$slice_watts + $slice_mw * 1e-3}]
+  puts [format "NOTE %s: %.1f mW over %d vias" [$slice getName] $slice_mw $count]
+}
+
+# SOURCES
+# The net's own pins become plain wires, and the bump feed points its pins
+set wire [odb::dbSWire_create $net ROUTED]
+foreach port [$net getBTerms] {
+  foreach bpin [$port getBPins] {
+    foreach box [$bpin getBoxes] {
+      odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    }
+    odb::dbBPin_destroy $bpin
+  }
+}
+set port [lindex [$net getBTerms] 0]
+set bpin [odb::dbBPin_create $port]
+set handle [open $sources_file]
+set feeds 0
+foreach line [split [read $handle] \n] {
+  if {![regexp "^sources\\.$net_name = \\\[(.*)\\\]\$" $line -> body]} {
+    continue
+  }
+  foreach {-> layer x y} [regexp -all -inline {\["(\w+)", ([0-9.]+), ([0-9.]+)\]} $body] {
+    set cx [expr {round($x * 1000)}]
+    set cy [expr {round($y * 1000)}]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$cx - 100}] [expr {$cy - 100}] [expr {$cx + 100}] [expr {$cy + 100}]
+    incr feeds
+  }
+}
+close $handle
+if {$feeds == 0} {
+  fail "$sources_file gives no feed point for $net_name"
+}
+$bpin setPlacementStatus FIRM
+puts [format "NOTE inputs: top cells %.1f mW, slices %.1f mW, %d load cells, %d feed points" \
+  [expr {$top_watts * 1e3}] [expr {$slice_watts * 1e3}] $loads $feeds]
+
+# DROP
+analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
+set worst $volts
+set worst_at ""
+set handle [open $out/$net_name.voltage.csv]
+gets $handle
+while {[gets $handle line] >= 0} {
+  lassign [split $line ,] inst terminal layer x y voltage
+  set drop [expr {$net_name eq "VDD" ? $volts - $voltage : $voltage}]
+  if {$worst_at eq "" || $drop > $worst} {
+    set worst $drop
+    set worst_at "$inst ($x, $y)"
+  }
+}
+close $handle
+set pct [expr {100.0 * $worst / $volts}]
+set figure [format "%s %.3f%% (%.1f mV) at %s, limit %.1f%%" $net_name $pct [expr {$worst * 1e3}] $worst_at $limit_pct]
+if {$pct > $limit_pct} {
+  puts "FAIL drop: $figure"
+  puts "ir_top_spread: $net_name FAILED"
+  exit 1
+}
+puts "PASS drop: $figure"
+puts "ir_top_spread: $net_name passed"
+exit 0
