@@ -132,14 +132,14 @@ through these steps:
    frame counts carry on, so the audio subsystem sends its next frame as
    usual.
 
-With idle streams a run takes about 2,900 core_clk cycles (3.6 us) from the
-update of START to the fall of BUSY. That is the slices' 2,564 and 256 cycles
-plus the synchronizer, the 32 flush and 8 settle cycles of the controller and
-the spine stages there and back. Under traffic the entry also waits for the
-slices to finish the frames they hold, up to two frame periods, which is
-about 32,300 cycles at LANES = 1 (the slice unit test at LANES = 1 reads a
-frame latency of 32,271 cycles). A run therefore ends within about 45 us of
-the end of the frame that the lagging input was sending.
+With idle streams and slices, a run holds the inputs for the fixed time given
+in ``doc/interface.rst`` (section "Memory BIST"), about 3.6 us. That is the
+slices' 2,564 and 256 cycles plus the 32 flush and 8 settle cycles of the
+controller and the spine stages there and back. Under traffic the entry also
+waits for the slices to finish the frames they hold, up to two frame periods,
+which is about 32,300 cycles at LANES = 1 (the slice unit test at LANES = 1
+reads a frame latency of 32,271 cycles). A run therefore ends within about
+45 us of the end of the frame that the lagging input was sending.
 
 Note that the run waits for the audio subsystem in two places. A frame that
 one input has started must be completed, and an output frame that has started
@@ -224,7 +224,9 @@ slice BIST unit test, stuck-at-1 bit in u_hist      the fault is flagged at posi
                                                     selection that includes it, a run cut short ends
                                                     without DONE and still clears
 testbench runs ``bist`` and ``bist_midframe``       72 of 72 macros pass through the TAP on the RTL,
-(top RTL)                                           also with START in the middle of a frame
+(top RTL)                                           also with START in the middle of a frame, and a
+                                                    run from idle slices holds the inputs for the
+                                                    interface note's time to the cycle
 TAP unit test                                       36 checks pass, including a state change on the
                                                     first tck edge after trst_n
 simulation of the final top netlist                 not run, because the top is not yet routed

@@ -253,6 +253,13 @@ MBIST_CTRL.START rising starts a run. The core then:
 A START while a run is busy is ignored. A run with no macro selected completes
 with DONE set and every FAIL bit 0, and still clears the SRAMs.
 
+March C- and the clear take the same number of cycles whatever the selection.
+When a run starts with no frame left in the slices and no word offered,
+mic_in_ready and ref_in_ready fall together when the core takes START and rise
+together exactly 2,874 core_clk cycles later. A lone frame is processed within
+20,000 core_clk cycles of its last input word, so a run started that long after
+the last frame meets this condition.
+
 Cases where requests meet
 -------------------------
 

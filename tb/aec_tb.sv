@@ -10,6 +10,8 @@ module aec_tb;
   localparam int REF_CAPACITY = 4096;
   localparam int FRAME_CAPACITY = 64;
   localparam int CLEAR_CYCLES = 256;
+  localparam int FRAME_LIMIT = 20000;      // a lone frame is processed within this many cycles of its last input word
+  localparam int BIST_HOLD_CYCLES = 2874;  // inputs held by a BIST run that starts with no frame in the slices
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h04;
@@ -520,6 +522,50 @@ module aec_tb;
     ref_out_ready <= !ref_out_blocked && $urandom_range(99) < ref_ready_percent;
   end
 
+  // INPUT HOLD
+
+  // The first fall of each input's ready after watch_hold, and the rise that ends it
+  bit hold_watch = 1'b0;
+  int hold_fall [2] = '{-1, -1};
+  int hold_rise [2] = '{-1, -1};
+  logic [1:0] ready_before = '0;
+  string ready_name [2] = '{"mic_in_ready", "ref_in_ready"};
+
+  always @(posedge core_clk) begin : input_hold
+    logic [1:0] ready_now;
+    ready_now = {ref_in_ready, mic_in_ready};
+    for (int port = 0; port < 2; port++) begin
+      if (hold_watch && ready_before[port] && !ready_now[port] && hold_fall[port] < 0)
+        hold_fall[port] = cycle;
+      if (hold_watch && !ready_before[port] && ready_now[port] && hold_fall[port] >= 0 && hold_rise[port] < 0)
+        hold_rise[port] = cycle;
+    end
+    ready_before = ready_now;
+  end
+
+  task automatic watch_hold();
+    hold_fall = '{-1, -1};
+    hold_rise = '{-1, -1};
+    hold_watch = 1'b1;
+  endtask
+
+  task automatic check_hold(input string what, input int expected);
+    int waited;
+    waited = 0;
+    while ((hold_rise[0] < 0 || hold_rise[1] < 0) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    hold_watch = 1'b0;
+    for (int port = 0; port < 2; port++)
+      if (hold_rise[port] < 0)
+        fail($sformatf("%s: %s did not fall and rise again", what, ready_name[port]));
+      else if (hold_rise[port] - hold_fall[port] != expected)
+        fail($sformatf("%s: %s low for %0d cycles, expected %0d", what, ready_name[port],
+                       hold_rise[port] - hold_fall[port], expected));
+    $display("%s: inputs held for %0d and %0d cycles", what, hold_rise[0] - hold_fall[0], hold_rise[1] - hold_fall[1]);
+  endtask
+
   // TRAFFIC CONTROL
 
   task automatic restart_traffic(input int mic_limit, input int ref_limit);
@@ -979,10 +1025,14 @@ module aec_tb;
     restart_traffic(mic_frame_start[1], ref_frame_start[1]);
     wait_delivered(1, 1);
 
-    // Every macro, with a TAP reset while the run is busy
+    // Every macro, with a TAP reset while the run is busy. The run starts once the slices have finished
+    // the frame, so the inputs are held for the run and the clear alone.
     enter_phase("bist: all macros");
+    wait (cycle >= (mic_frame_end[0] > ref_frame_end[0] ? mic_frame_end[0] : ref_frame_end[0]) + FRAME_LIMIT);
+    watch_hold();
     mbist_control(9'h1FF, 1'b1);
     mbist_wait("all macros", -1, 1'b1, 1'b0, 72'h0);
+    check_hold("all macros", BIST_HOLD_CYCLES);
 
     // Results stay readable after trst_n
     pulse_trst();
