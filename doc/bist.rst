@@ -223,6 +223,7 @@ check                                               result
 slice BIST unit test, stuck-at-1 bit in u_hist      the fault is flagged at position 6 for every
                                                     selection that includes it, a run cut short ends
                                                     without DONE and still clears
+slice BIST unit test, stuck-at-0 bit in u_hist      the same results, through the read-1 compare
 testbench runs ``bist`` and ``bist_midframe``       72 of 72 macros pass through the TAP on the RTL,
 (top RTL)                                           also with START in the middle of a frame, and a
                                                     run from idle slices holds the inputs for the

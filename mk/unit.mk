@@ -23,6 +23,7 @@ unit:
 	$(call unit_test,slice_lanes2,aec_slice_tb,-f tests/unit/aec_slice_tb.f,-GLANES=2)
 	$(call unit_test,slice_lanes4,aec_slice_tb,-f tests/unit/aec_slice_tb.f,-GLANES=4)
 	$(call unit_test,mbist_fault,aec_mbist_fault_tb,-f tests/unit/aec_mbist_fault_tb.f,)
+	$(call unit_test,mbist_fault_low,aec_mbist_fault_tb,-f tests/unit/aec_mbist_fault_low_tb.f,)
 	$(call unit_test,decorrelator,aec_top_decorrelator_tb,$(UNIT_RTL) tests/unit/aec_top_decorrelator_tb.sv,)
 	$(call unit_test,regfile,aec_top_regfile_tb,$(UNIT_RTL) tests/unit/aec_top_regfile_tb.sv,)
 	$(call unit_test,tap,aec_top_tap_tb,$(UNIT_RTL) tests/unit/aec_top_tap_tb.sv,)

@@ -1,4 +1,4 @@
-// Memory BIST of a slice whose history macro has a stuck-at-1 bit.
+// Memory BIST of a slice whose history macro has one stuck bit.
 module aec_mbist_fault_tb;
 
   parameter int LANES = 2;
