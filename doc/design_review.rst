@@ -50,6 +50,9 @@ First review
        cancels addition exactly, and limit delta to 29 bits.
      - ``make model-check`` (R3: stored G_00 equals the direct 96-term sum every
        frame): passes over 3,072 band-frames; bench run ``fullscale`` passes.
+       The slice unit test runs 50 frames at LANES 1, 2 and 4 and compares the
+       stored Gram words with its own model after every frame, including the
+       last two, in which the window removes products: passes.
    * - R4
      - At LANES = 4 a word is read every 2 cycles, and a write-back delay of 10
        puts 140 write-backs a frame on a read of the same single-port macro.

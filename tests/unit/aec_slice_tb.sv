@@ -2,7 +2,7 @@
 module aec_slice_tb;
 
   parameter int LANES = 2;
-  parameter int FRAMES = 12;            // frames before the BIST run
+  parameter int FRAMES = 50;            // frames before the BIST run, enough to fill the 48-frame window
   parameter int FRAMES_AFTER = 2;       // frames after it
   parameter int SEED = 1;
 
@@ -675,7 +675,7 @@ module aec_slice_tb;
   end
 
   initial begin
-    #(10 * 400000);
+    #(10 * 30000 * (TOTAL + 1));
     $display("FAIL aec_slice_tb: global timeout");
     $finish;
   end
