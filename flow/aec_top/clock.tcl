@@ -119,7 +119,9 @@ set nodes [list $west_node $east_node]
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $tap_x $column]
   set node [lindex $nodes [expr {$column / 2}]]
-  set count [expr {int(ceil(abs($x - $node) / $trunk_pitch))}]
+  # At least one repeater a column, so that each tap has a driver and a short
+  # leg of its own: two taps on one net came 21 ps apart once routed (run 08)
+  set count [expr {max(2, int(ceil(abs($x - $node) / $trunk_pitch)))}]
   set x_before [expr {$node + ($x - $node) * ($count - 1) / double($count)}]
   set branch_net [clock_repeaters clk_trunk_column$column $trunk_cell [lindex $half_nets [expr {$column / 2}]] \
     $node $x_before $spine_y [expr {$count - 1}]]
@@ -308,11 +310,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # SCAN LOCKUPS
 # Each segment's last lockup latch joins the leaf clock net of the flop that
-# now launches into it, through any buffers on the chain
+# now launches into it (through any buffers on the chain) and moves next to
+# that flop, which the reorder may have taken from far off. Latch 3 stood
+# far from its leaf and saw 1.7 ns of clock slew (run 09).
 foreach latch $segment_lockups {
   set flop [chain_driver [[$latch findITerm D] getNet]]
   set clock_net [[$flop findITerm CLK] getNet]
   [$latch findITerm CLK] connect $clock_net
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
   lappend lines "[$latch getName]: clocked with [$flop getName] on [$clock_net getName]"
 }
 write_report $stage_dir/branches.rpt $lines
