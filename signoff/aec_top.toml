@@ -109,6 +109,14 @@ ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
 reason = "the top's scan segments and lockup latches are inserted by the layout flow, which rewires the slices' scan inputs into the chains"
 
+# EXTRA BENCH
+# The main bench never sees a failing macro, so this one forces stuck bits on the history macros of
+# chosen slices and reads the FAIL bits through the TAP. It reaches into the macros, so it runs on RTL only.
+[[extra_bench]]
+top = "aec_bist_fault_tb"
+files = ["tb/aec_stuck_bit.sv", "tb/aec_bist_fault_tb.sv"]
+plusargs = ["+stuck_high=33 +stuck_low=cc", "+stuck_high=cc +stuck_low=33", "+stuck_low=08"]
+
 # Drop is judged at BIST power, with every macro active and the slices in parallel
 [power]
 workload = "test=bist"
