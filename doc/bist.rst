@@ -228,6 +228,11 @@ testbench runs ``bist`` and ``bist_midframe``       72 of 72 macros pass through
 (top RTL)                                           also with START in the middle of a frame, and a
                                                     run from idle slices holds the inputs for the
                                                     interface note's time to the cycle
+top BIST fault bench (``tb/aec_bist_fault_tb.sv``,  stuck-at-1 and stuck-at-0 bits in u_hist of chosen
+three runs, top RTL)                                slices read FAIL at exactly position 6 of those
+                                                    slices with DONE 0xFF, and a run without
+                                                    position 6 passes. Every slice is faulty at each
+                                                    polarity in some run.
 TAP unit test                                       36 checks pass, including a state change on the
                                                     first tck edge after trst_n
 simulation of the final top netlist                 not run, because the top is not yet routed

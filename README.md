@@ -58,6 +58,9 @@ Open:
 - slice whole sign-off: gate-level simulation, the register-by-register RTL
   comparison and the record (fixes made, not yet re-run), and utilization
   (50.1% against 53%)
+- top mutants at a release: the top's mutant bar is met with the BIST fault
+  bench (27 of 30 caught in the all draw), but a release counts only the main
+  testbench, which catches 25 of 30 (bar 26) because it has no failing macro
 - top: its sign-off slack, electrical and clocks checks pass on the second
   build of run 07 (setup +30.6 ps, hold +6.2 ps); no whole sign-off run yet,
   nor IR drop, flat timing across the hierarchy or the BIST simulation of the
