@@ -386,7 +386,17 @@ module aec_dcd_solver (
   end
 
   // CHECKS
-  thermometer_k : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The logic is unknown, or random in a two-state run, until its reset first acts, so the check
+  // waits for that reset to end.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      reset_seen <= 1'b1;
+
+  thermometer_k : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     s3_valid |-> (allowed[14:0] & ~allowed[15:1]) == '0);
+`endif
 
 endmodule

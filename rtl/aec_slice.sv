@@ -653,9 +653,18 @@ module aec_slice #(
   end
 
   // A waiting reference pair gets the port within two cycles only if reads are never back to back.
-  // The reset register is unknown before the first reset edge, which must disable the check too.
-  hist_reads_spaced: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  // The logic is unknown, or random in a two-state run, until its reset first acts, so the check
+  // waits for that reset to end.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk)
+    if (rst_n !== 1'b1)
+      reset_seen <= 1'b1;
+
+  hist_reads_spaced: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(hist_rd_en && hist_read_before));
+`endif
 
   // GRAM SRAM
   logic       gram_rd_en;

@@ -134,7 +134,17 @@ module aec_slice_in (
   assign hist_wr_en = pending;
 
   // The next pair needs two more words, so it can never find the last one still waiting
-  pair_not_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The logic is unknown, or random in a two-state run, until its reset first acts, so the check
+  // waits for that reset to end.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      reset_seen <= 1'b1;
+
+  pair_not_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(pair_done && pending && !hist_wr_grant));
+`endif
 
 endmodule
