@@ -104,10 +104,10 @@ to = ["u_config_handshake.dst_data", "u_clear_handshake.dst_data"]
 reason = "handshake data held in the source domain until acknowledged; the destination loads it on the synchronized request toggle"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan segments and lockup latches are inserted by the layout flow, which rewires the slices' scan inputs into the chains"
+reason = "the top's scan segments and lockup latches are inserted by the layout flow, which rewires the slices' scan inputs into the chains; those inputs reach only the scan inputs of the slices' flops, which scan_en = 0 leaves unused, so they are held at 0 for the comparison"
 
 # EXTRA BENCH
 # The main bench never sees a failing macro, so this one forces stuck bits on the history macros of
