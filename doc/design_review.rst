@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who got only the requirements and the plan. Each finding below is a case
 that they worked through the plan and that failed, with the fix now carried in
 the specification. A second set of cases (S1 to S6) came from a later reading
-of the plan against the requirements. The last column names the test or run
+of the plan against the requirements; S7 onward were found here, by the bench,
+by the project's own checks or by reasoning, as each row says. The last column names the test or run
 that covers the finding, and its state at the commit given in the README.
 
 First review
@@ -107,9 +108,10 @@ First review
        after scan, the tree, repair and SRAM hold buffers.
      - medium
      - Size the slice core from the projected routed cell area.
-     - Floorplan check script at global placement (CI): passes at 53.7%
-       projected. The routed slice reached 50.1%, below the target, because
-       the growth allowance was larger than the growth (open).
+     - Floorplan check script at global placement (CI). The routed slice
+       reached 50.1% in run 06 with an allowance of 16% growth and five hold
+       buffers an SRAM input; with the measured 6% and two it reaches 52.7%
+       (run 08).
    * - R10
      - All 32 solves ran before the update phase, but no memory held the 32
        solutions (4,096 bits).
@@ -209,3 +211,58 @@ Second set of cases
      - None yet. The plan of record names BYPASS, and the SoC's chip-level
        TAP owns device identification; this stays listed.
      - TAP unit test checks the planned behaviour only.
+   * - S9
+     - The slice's timing views were written from its functional constraints,
+       whose scan_en case analysis and false paths removed every scan-port
+       arc, so the top never timed its chains into and out of the slices.
+       Flat timing across the hierarchy found shift hold -137.5 ps at FF from
+       the west column's last scan flop (early branch) into slice 0's first
+       scan flop (late tap).
+     - high
+     - The views come from a constraint set that leaves the test straps free
+       and applies no mode exception (``constraints/aec_slice/view.sdc``); the
+       top cuts the slices' scan pins outside shift; each top segment ends in
+       a lockup latch on its launching clock before slice 0.
+     - ``make check-flat-timing`` (every mode at SS and FF) and the top's
+       sign-off slack in shift mode (runs 08 and 09).
+   * - S10
+     - The bench's BIST run raised scan_en to show that scan shift holds the
+       chip enables low. On the scan-inserted netlists scan_en high shifts
+       every chain, so the run failed at gate level and the sign-off power
+       run, which takes that run as its workload, could not start. Found by
+       the top's sign-off power check.
+     - medium
+     - The bench never raises scan_en; the slice's memory BIST unit test runs
+       BIST with scan_en high (every macro fails), resets, and sees the next
+       run pass.
+     - ``make unit`` (mbist_fault) and sign-off gatesim and power at both
+       levels (run 09).
+   * - S11
+     - BIST BUSY was decoded from the BIST controller's state (state not
+       IDLE) and fed the TAP's two-flop synchronizer directly, so a change
+       between two busy states could glitch it low in tck. Found by the
+       top's sign-off crossing check.
+     - low
+     - BUSY leaves a core_clk register, one cycle later, and is listed as a
+       synchronizer crossing.
+     - Sign-off crossings at the top (run 09); bench run ``bist``.
+   * - S12
+     - The RTL's assertions (the SRAM wrappers' read-write exclusion, the
+       solver's thermometer check, the slice's read spacing and the input's
+       pair check) armed as soon as their reset read high. In a two-state
+       gate-level run from random state the far slices' reset reads high for
+       a few cycles before the staged core reset arrives, with their logic
+       still random, and every top gate-level run failed at power-up. Found
+       by the top's sign-off gatesim.
+     - low
+     - Each assertion arms once it has seen its reset (verification code,
+       outside synthesis).
+     - Sign-off gatesim at the top (run 09).
+   * - S13
+     - The top's scan inputs were timed against core_clk, while every chain
+       starts with the TAP's tck registers, so their cut outside shift read
+       as an unbounded core_clk to tck crossing. Found by the top's sign-off
+       constrained check.
+     - low
+     - The scan inputs count from tck.
+     - Sign-off constrained and slack at the top (run 09).

@@ -8,10 +8,8 @@ and a west column with the stream, register, TAP, BIST and reset logic. The
 streams leave on the north edge, every other signal on the west edge, and the
 south edge has no pins.
 
-The top level has been placed in run 02 (first placement of both levels), on
-an early abstract of the slice. The slice is routed (``build/aec_slice/final``),
-and its record is not yet in the run table. Each figure below names the layout
-it comes from.
+Both levels are routed to GDS (run 08) and have been through the whole
+sign-off (run 09). Each figure below names the run it comes from.
 
 Hand-off files
 --------------
@@ -25,10 +23,13 @@ Hand-off files
      - state
    * - ``build/aec_top/final/aec_top.gds``
      - the top level with the slice layout merged
-     - not built, the top is not yet routed
+     - built, run 08
+   * - ``build/aec_top/final/aec_top.v``, ``aec_top.spef``
+     - the routed top's netlist and parasitics (the slices as blocks)
+     - built, run 08
    * - ``build/aec_slice/final/aec_slice.gds``
      - the routed slice
-     - built
+     - built, run 08
    * - ``build/aec_slice/views/aec_slice.lef``
      - the slice's abstract
      - written from the routed slice
@@ -37,48 +38,41 @@ Hand-off files
      - written from the routed slice
    * - ``build/aec_slice/final/aec_slice.v``, ``aec_slice.spef``
      - the routed slice's netlist and parasitics
-     - written
+     - built, run 08
    * - ``constraints/aec_top/*.sdc``, ``constraints/aec_slice/*.sdc``
      - constraints of each level for the modes func, shift, capture and bist
      - in the repository
    * - the notes North-edge pin order, Scan and Memory BIST
      - the pin order written for the audio subsystem, the scan description
        and the BIST description
-     - in the repository
+     - in the repository, the pin order generated from the routed top
 
-The routed slice reads +36.2 ps of setup slack at SS and +9.4 ps of hold slack
-at FF, 50.0% utilization and a 5.1% SLVT share (``final.rpt`` of the routed
-slice). Neither level has been through sign-off yet.
+None of these files is committed. ``make signoff`` builds them from a clean
+checkout.
 
 Top-level GDS
 ~~~~~~~~~~~~~
 
-The top's GDS will be streamed the same way as the slice's. KLayout reads the
-final DEF with the kit's cell layouts, keeps every cell as an instance, and
-copies each pin shape from the pin purpose to the metal. The slice enters as
-one cell, the routed slice's GDS, placed eight times (R0 in the upper row, MX
-in the lower row). The four fakeram macros have no layout in the kit, so their
-cells are empty in both GDS files, and the chip's GDS merge must supply them.
+KLayout streams the final DEF of each level with the kit's cell layouts,
+keeps every cell as an instance, and copies each pin shape from the pin
+purpose to the metal. The slice enters the top as one cell, the routed
+slice's GDS, placed eight times (R0 in the upper row, MX in the lower row).
+The four fakeram macros have no layout in the kit, so their cells are empty
+in both GDS files, and the chip's GDS merge must supply them.
 
 Outline, layers and pins
 ------------------------
 
-======================== ====================== ==================================
-figure                   run 02                 with the routed slice
-======================== ====================== ==================================
-slice outline            334.53 x 111.51 um     324.00 x 108.00 um
-die                      1448.28 x 241.38 um    1406.16 x 234.36 um (derived)
-west column              81.54 um               81.54 um
-spine height             14.04 um               14.04 um
-channel between slices   8.10 um                8.10 um
-edge margin              2.16 um                2.16 um
-======================== ====================== ==================================
-
-The west column keeps its width because, with exact 3:1 slices, it is
-w = 6s + 10e - 3c for spine height s, edge margin e and channel c, whatever
-the slice size. The stream pins keep the same stretch of the north edge when
-the top is floorplanned again on the routed slice, and their x positions are
-expected to stay, while the die shrinks.
+======================== ============================
+figure                   run 08
+======================== ============================
+slice outline            315.90 x 105.30 um (3:1)
+die                      1415.88 x 235.98 um (6:1)
+west column              123.66 um
+spine height             21.06 um
+channel between slices   8.10 um
+edge margin              2.16 um
+======================== ============================
 
 =========== ============== ============ ============================================
 level       signal layers  clock layers supply
@@ -94,7 +88,7 @@ aec_top     M2 to M7       M4 to M7     M1 and M2 rails, M5 to M7 straps, M8 and
   so chip-level wires must go around it.
 * The stream pins are on M5 at the north edge (see the north-edge pin order).
   The west-edge pins are on M4, with core_clk at the spine's height
-  (y = 124.76 um in run 02). The supply pins are the M9 straps.
+  (y = 120.16 um). The supply pins are the M9 straps.
 
 Partition views
 ---------------
@@ -103,40 +97,35 @@ The slice's abstract and timing models are written by
 ``flow/aec_slice/abstract.tcl`` from the routed database, once for each
 corner, each in a session of its own (``make views-slice``). Each session
 loads the routed slice with that corner's libraries, reads the slice's one
-SPEF (ASAP7 has a single set of extraction rules) and a copy of the
-functional constraints, and writes the model. The slow session also writes
-the LEF.
+SPEF (ASAP7 has a single set of extraction rules) and a copy of the view
+constraints (``constraints/aec_slice/view.sdc``), and writes the model. The
+slow session also writes the LEF.
 
 * One corner per session, because with several corners loaded the fast model
   takes the slow clock-to-output delays and hides hold misses at the top.
 * The constraint copies leave out ``set_driving_cell``. The model writer would
   otherwise count the driving cell of the clock port into every arc, some
   25 ps.
-* The model writer leaves out exceptions given with ``-to``, so the
-  functional false paths to ``scan_out`` are timed in the model. That makes
-  it tighter, never looser.
+* The view constraints leave scan_en and test_mode free and apply no mode
+  exception, so the models carry the arcs of every mode, the scan inputs and
+  scan_en included. The top's constraints select the mode. Views written from
+  the functional constraints had no scan arcs, and the top's own timing then
+  missed a 137 ps hold violation into slice 0's chain (review finding S9).
+* The scan outputs leave through a lockup latch, whose output the model
+  writer does not time. Flat timing covers those paths.
 * Every slice port is registered next to its pin, so the models hold only
   short port-to-register arcs and no arc through an SRAM. The typical-only
   SRAM views do not enter the boundary timing.
 
-================ ===================== ========================================
-view             corner                clock pin to registers, rising, 0 slew
-================ ===================== ========================================
-aec_slice_SS.lib 0.63 V, 100 C         270.1 ps early, 310.1 ps late
-aec_slice_TT.lib 0.70 V, 25 C          193.8 ps early, 222.8 ps late
-aec_slice_FF.lib 0.77 V, 0 C           147.2 ps early, 173.2 ps late
-================ ===================== ========================================
-
-The late and early figures carry the 5% derates. The top's spine stages and
-west-column registers hang on a branch delayed by this latency at each corner,
+The top's spine stages and west-column registers hang on branches delayed by
+the slice's clock-pin-to-register latency from these models at each corner,
 so that no slice input needs hold buffers.
 
-The abstract is a 324 x 108 um block with 150 signal pins on M5 along its
-south edge (x = 84.8 to 239.2 um), which faces the spine once placed, and 21
-VDD and 21 VSS straps on M6, each 0.288 um wide across the full width. The
-files in ``build/aec_slice/abstract`` are early views from the placed slice,
-with ideal clocks and zero latency. They serve only to start the top's
-floorplan, and run 02 was built on an older set of them.
+The abstract is a 315.90 x 105.30 um block with 150 signal pins on M5 along
+its south edge, which faces the spine once placed, and VDD and VSS straps on
+M6 across the full width. The files in ``build/aec_slice/abstract`` are
+early views from the placed slice, with ideal clocks and zero latency. They
+serve only to start the top's floorplan.
 
 Clocks
 ------
@@ -160,8 +149,21 @@ uncertainty must cover the jitter of the clocks at the pins.
 The port budgets below count from the mean clock arrival at the block's own
 registers, not from the clock pin. The chip's clock tree must therefore
 deliver core_clk to the audio subsystem's stream registers at the block's
-mean arrival, and cfg_clk and tck to their masters likewise. That arrival is
-not yet known, because the top's clock tree is not yet built to the plan.
+mean arrival, and cfg_clk and tck to their masters likewise. On the routed
+top (check-clocks, run 09) these arrivals are:
+
+======== ============ ============ ==========================================
+clock    SS           FF           registers
+======== ============ ============ ==========================================
+core_clk 940.5 ps     502.6 ps     mean of the top's 6,356 registers (877.3 to
+                                   1,042.3 ps at SS)
+cfg_clk  939.9 ps     471.7 ps     179 registers of the register file
+tck      945.2 ps     500.7 ps     201 registers of the TAP
+======== ============ ============ ==========================================
+
+The slices' clock pins are reached 708.8 to 714.0 ps after the core_clk pin
+at SS (5.3 ps apart), and their registers sit the slice's own tree, about
+294 ps at SS, behind that.
 
 Resets
 ------
@@ -249,12 +251,13 @@ M9          1.6         25          top       mesh, the block's supply pins
 =========== =========== =========== ========= ==========================================
 
 The M9 straps run north to south over the full core height. Each rail has one
-every 25 um, and a VSS strap lies 3.2 um west of each VDD strap (58 of each
-in run 02). The block is fed from bumps at 50 um pitch for each rail, each
-bump on an M9 strap of its own rail, so a bump lands on every other strap.
-The chip places the bumps, and the top's drop must be measured with them as
-the feed points. A grid fed along the whole length of its M9 straps shows
-too little drop.
+every 25 um, and a VSS strap lies 3.2 um west of each VDD strap (57 of each
+in run 08). The drop is measured with the block fed from bumps at 50 um pitch
+for each rail, VDD and VSS offset by half a pitch in x and y, each bump
+landing a 16 um pad on an M9 strap of its own rail, so a bump lands on every
+other strap (``signoff/aec_top.power.toml``, generated from the routed DEF).
+The chip places the real bumps and must keep at least this density. A grid
+fed along the whole length of its M9 straps shows too little drop.
 
 IR-drop split
 ~~~~~~~~~~~~~
@@ -278,18 +281,17 @@ At 1.25 times nominal power the sum becomes 3%. The macros draw their given
 power in this analysis: 2.4 mW for each 256x128, 1.4 mW for the 256x64 and
 0.8 mW for each of the other two, which makes 17.4 mW a slice and 139.2 mW
 for the 72 macros. Sign-off takes the BIST power, with all slices running in
-parallel, and scan shift must be shown to draw less.
+parallel. Scan shift draws more logic power in a slice (13 mW against 3.5 mW)
+but far less in all, and its drop in the slice is 0.23% at the worst pattern
+(project checks, run 09).
 
-Not yet measured
-----------------
+Open items
+----------
 
-* The top's routing, GDS, clock tree to the plan and insertion delay. The top
-  is still floorplanned on the early slice views of run 02 and must be built
-  again on the routed views.
-* Sign-off of either level, flat timing across the hierarchy, and the port
-  budgets at the top.
-* Power and static drop at both levels, and the comparison of scan shift with
-  BIST power. The sign-off configurations do not yet name the bumps as feed
-  points or the BIST run as the power workload.
-* The BIST simulation of the final top netlist and the scan shift simulation
-  through every chain.
+* The sign-off drop check at the top puts each slice's whole current on one
+  grid node and fails (about 5%); the project's own run with the current
+  spread over each slice's vias reads 1.58% (VDD) and 1.24% (VSS) against
+  1.6% (run 09). The chip's bump map must be at least as dense as the one
+  assumed here.
+* The four fakeram macros have no layout, so their GDS cells are empty and
+  their timing views are typical only (derated by 10%).

@@ -296,3 +296,28 @@ bist     0        0          as in func, BIST engines running
   asynchronously by trst_n and are kept out of the scan chains; the TAP is the
   test controller. aec_bist_ctrl starts a run only on a 0 to 1 change of the
   synchronized START that it sees after its own reset.
+
+Outlines and RTL freeze
+-----------------------
+
+The RTL is frozen as it stands in commit ``710a997``, the last commit that
+changed ``rtl/``. The whole sign-off runs of run 09 called for two changes
+before it: BIST BUSY leaves a register before it crosses into tck (review
+finding S11), and the RTL's assertions arm only once their reset has been
+seen (S12). From here an RTL change needs a reason from a report, a review
+finding or a failing test, and the finding goes into the design review.
+
+The floorplan at 53% gives these outlines (run 08), which are to be held from
+now on:
+
+============ ========================== ===================== ============
+level        die                        core                  utilization
+============ ========================== ===================== ============
+aec_slice    315.90 x 105.30 um (3:1)   313.74 x 103.14 um    52.7% routed
+aec_top      1415.88 x 235.98 um (6:1)  1411.56 x 231.66 um   83.1% routed
+============ ========================== ===================== ============
+
+The slice core is sized from the synthesized cell area plus the scan swap,
+6% of growth to the routed layout and two hold buffers on each of the 1,017
+SRAM inputs, over 53%. The top's die follows from the slice with the west
+column, spine and channels of the floorplan.
