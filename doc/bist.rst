@@ -235,7 +235,11 @@ three runs, top RTL)                                slices read FAIL at exactly 
                                                     polarity in some run.
 TAP unit test                                       36 checks pass, including a state change on the
                                                     first tck edge after trst_n
-simulation of the final top netlist                 not run, because the top is not yet routed
+simulation of the final top netlist                 72 of 72 macros pass on the routed netlists of
+(``make check-bist-netlist``)                       both levels, and a coefficient-macro fault fails
+                                                    every slice (run 09)
+slice BIST unit test with scan_en high              every macro fails, since scan shift holds the chip
+                                                    enables low; the run after a reset passes
 =================================================== ====================================================
 
 The fakeram macros have no layout and the SRAM models are behavioural, so a

@@ -6,9 +6,10 @@ the top with the slice's abstract and timing model. The sign-off command
 judges each level in this way, so some targets of the specification fall
 outside it: the SLVT share and the hold-buffer area at each level, the clock
 trunk at the top, timing across the hierarchy, scan shift through every
-chain, the memory BIST of the final netlist, the four-state reset and the
-comparison of scan shift with BIST power. The scripts in ``scripts/`` measure
-these.
+chain, the memory BIST of the final netlist, the four-state reset, the
+comparison of scan shift with BIST power and its drop, and the top's drop with
+the slices' current spread as in the chip. The scripts in ``scripts/``
+measure these.
 
 Each check has a make target and fails when it cannot run, for example on a
 missing file, a crash or a constraint that matches nothing. Each is shown to
@@ -24,7 +25,7 @@ Inputs
 
 By default every check reads the routed design of both levels, which is what
 sign-off needs. ``SLICE_STAGE`` and ``TOP_STAGE`` name another stage folder
-(``place``, ``cts`` or ``clock``), and the simulation targets take netlists by
+(``place`` or ``cts``), and the simulation targets take netlists by
 name (``SCAN_TOP_NETLIST``, ``BIST_TOP_NETLIST`` and so on). A figure taken
 before routing uses wires estimated from placement and is an estimate.
 
@@ -39,6 +40,8 @@ check-scan-shift   every chain shifts its length        routed netlists
 check-bist-netlist all 72 macros pass March C-          routed netlists
 check-xreset       no unknown control after reset       synthesized slice netlist
 check-shift-power  shift draws less than BIST           routed DEF and SPEF, sign-off power report
+check-bump-sources feed points match the M9 straps      routed top DEF, committed feed points
+check-ir-top       top drop within 1.6%, slices spread  routed top DEF, sign-off power reports
 ================== ==================================== ==========================================
 
 The simulations run in four states from an unknown start, with the kit's
@@ -104,19 +107,26 @@ constraints of the mode behind propagated clocks and reports the worst and
 total setup and hold slack. Each of the four modes is timed at the slow and
 the fast corner, one session each. Any negative slack fails.
 
-Two of the slice's own constraints have no counterpart in the top's, so the
-script applies them:
+The slice's 10% derate of its typical-only SRAM views has no counterpart in
+the top's constraints, so the script applies it. Outside shift the top's
+constraints cut the slices' scan pins, which flat are hierarchical pins
+between one slice's chain-end lockup latch and the next slice's first scan
+flop.
 
-* the 10% derate of the typical-only SRAM views,
-* outside shift, the cut of the slice's scan ports. Flat, these ports lie
-  between the lockup latch at one slice's chain end and the first scan flop
-  of the next slice, which the timer would otherwise time as a functional
-  half-cycle path.
+The top's port budgets count from the mean clock arrival at its registers.
+Flat, the slices' 67,000 registers would join that mean and move the
+reference deep into the slices, which the chip's budgets do not do, so
+``scripts/port_reference.tcl`` first loads the routed top with the slices as
+hard blocks (their timing views), reads the same mode and corner, and writes
+the register that the top's own timing picks for each clock. The flat run
+reads a copy of the top's constraints with those pins in place of the mean,
+and fails when a pin is missing or names no single pin.
 
-Until the top is routed the check fails on its missing netlist and SPEF.
-``make flat-timing-preview`` times the top's netlist from the clock stage
-(``PREVIEW_STAGE``) on ideal top-level wires with the routed slices. It
-prints figures but never passes.
+The bad input derates every cell of ``u_slice5`` to three times its delay at
+the fast corner, where setup otherwise passes. ``make flat-timing-preview``
+times an unrouted top (``PREVIEW_STAGE``, the clock-tree stage by default) on
+ideal top-level wires with the routed slices. It prints figures and never
+passes.
 
 Crosstalk, the slice's port budgets and the timing models themselves are not
 judged.
@@ -179,68 +189,85 @@ case of the four-state runs on the RTL.
 Shift against BIST power
 ------------------------
 
-The IR-drop check of sign-off takes the power of the BIST run. That holds
-only while scan shift draws less, which ``scripts/shift_power.tcl`` and
-``scripts/check_shift_power.py`` show.
+The IR-drop check of sign-off takes the power of the BIST run.
+``scripts/shift_power.tcl`` and ``scripts/check_shift_power.py`` show whether
+scan shift draws more, and judge the drop of the heavier case.
 
 The shift figure is an estimate. The routed level is loaded with its SPEF and
 the shift constraints (every clock at 10 ns) at the typical corner, which is
 the corner of the sign-off power check. Every register output and scan input
 toggles 0.5 times a cycle (random fill) and 1.0 times (the worst pattern,
 0101...), the functional inputs are held, and the timer spreads the activity
-through the logic. The SRAMs are left out, because their chip enables are
-low in shift. The BIST figure is the level's sign-off power report
-(``power_mw`` less ``macro_power_mw``), which must come from a BIST run
-(``[power] workload`` in the level's configuration). The check passes when
-shift at the worst pattern draws less logic power than BIST. At the top the
-slice's shift estimate is counted eight times.
+through the logic. The SRAMs draw only what their views give with the chip
+enables low. The BIST figure is the level's sign-off power report, which must
+come from a BIST run (``[power] workload`` in the level's configuration).
 
-Glitches, the capture cycles of a scan test and the drop itself are not
-estimated here.
+In the slice, shift at the worst pattern draws more logic power than BIST,
+although BIST draws more in all once its SRAMs count. The estimate then also
+runs the drop solver on the slice at the worst pattern, fed over its M6
+supply pins as sign-off feeds it, and each rail must stay within the slice's
+limit (0.8%). At the top the slices' SRAMs dominate, so the totals are
+compared there (the slice's shift estimate counted eight times) and BIST must
+draw more; the top's drop at BIST power is then the case that counts. The bad
+input is a configuration whose drop limit (0.05%) the slice's shift drop
+cannot meet.
+
+Glitches and the capture cycles of a scan test are not estimated here.
+
+Top drop with spread slice current
+----------------------------------
+
+The sign-off drop check puts a hardened block's whole current on the one
+grid node nearest its centre. For a slice that is 59 mA on one via, and the
+top then reads about 5% where the slices' centres lie, which is no picture of
+the chip. ``scripts/ir_top_spread.tcl`` stands in for it at the top: it runs
+the same solver on the routed top with the kit's sheet and via resistances,
+the top's own cells at the power of its sign-off BIST run, the bumps of
+``signoff/aec_top.power.toml`` as the only sources, and each slice's recorded
+power (``runs/signoff.csv``) spread evenly over load cells at its 551 vias
+between the top's M7 straps and the slice's M6 pins of that rail. Each rail
+must stay within the top's limit (1.6%). The slice's own drop is the slice's
+sign-off check. The bad input feeds each rail from a single bump in the
+die's corner.
+
+Supply feed points
+------------------
+
+The top's drop check is fed where the chip's bumps land: each rail has its
+bumps on a 50 um grid, VDD and VSS offset by half a pitch in x and y, and
+each bump lands a 16 um pad on the M9 strap below it, given as five feed
+points along the strap. ``scripts/bump_sources.py`` writes them from the
+routed DEF's M9 straps into ``signoff/aec_top.power.toml``, which the top's
+configuration includes. ``check-bump-sources`` writes them again and fails
+when the committed file differs, so a new floorplan cannot leave stale feed
+points. The bad input is the committed file with one point moved.
 
 Results
 -------
 
-The figures below come from the builds present when the checks were last
-run: the slice routed (``final``), the top placed with its clock tree
-(``clock``) and the synthesized netlists. The top is not routed, so flat
-timing and every figure of the routed top are still open.
+The figures below come from the builds of run 09: the routed slice and the
+routed top (``final``) of both levels.
 
-================== ===== =================== ========================================== ======
-check              level stage               figure                                     result
-================== ===== =================== ========================================== ======
-SLVT share         slice final               4.95% of 45,898 cells                      pass
-SLVT share         top   clock               3.07% of 24,397 cells                      pass
-hold buffers       slice final               1,767 cells, 146.7 um2, 2.07%              pass
-hold buffers       top   clock               2,292 cells, 188.7 um2, 4.38%              pass
-clocks, SS         slice final               insertion 297 to 326 ps, skew 28.2 ps      pass
-clocks, FF         slice final               insertion 157 to 177 ps, skew 20.0 ps      pass
-clocks, SS         top   clock (estimate)    slice pins 1,608 to 1,715 ps, 107 ps       fail
-flat timing        both  final               top not routed                             fail
-scan shift         slice final               4 chains of 2,099 and 2,100                pass
-scan shift         top   place, slice final  4 chains of 18,468 to 18,479               pass
-memory BIST        top   place, slice final  72 of 72 macros pass                       pass
-memory BIST        top   synth, slice synth  72 of 72 macros pass                       pass
-four-state reset   slice synth               0 unknown in 600 cycles                    pass
-shift power        slice final               shift 13.0 mW worst, 7.0 mW random         fail
-================== ===== =================== ========================================== ======
+================== ===== ========================================================== ======
+check              level figure                                                     result
+================== ===== ========================================================== ======
+SLVT share         slice 4.54% of 45,634 cells                                      pass
+SLVT share         top   8.45% of 36,697 cells                                      pass
+hold buffers       slice 1,678 cells, 140.4 um2, 1.99%                              pass
+hold buffers       top   4,180 cells, 361.2 um2, 6.63%                              pass
+clocks, SS         slice insertion 308 to 328 ps, skew 20.0 ps                      pass
+clocks, FF         slice insertion 163 to 179 ps, skew 15.8 ps                      pass
+clocks, SS         top   slice clock pins 708.8 to 714.0 ps, spread 5.3 ps          pass
+flat timing        both  worst setup +22.6 ps (SS), worst hold +5.3 ps (FF), every  pass
+                         mode
+scan shift         slice 4 chains of 2,099 and 2,100                                pass
+scan shift         top   4 chains of 18,469 to 18,479, 11 lockup latches each       pass
+memory BIST        top   72 of 72 macros pass, routed netlists of both levels       pass
+four-state reset   slice 0 unknown in 600 cycles                                    pass
+feed points        top   725 VDD and 700 VSS points match the M9 straps             pass
+shift power        slice shift 13.02 mW of logic against BIST 3.44 mW; drop at      pass
+                         shift 0.211% (VDD), 0.229% (VSS), limit 0.8%
+top drop, spread   top   VDD 1.576%, VSS 1.240% (limit 1.6%), 551 vias a slice      pass
+================== ===== ========================================================== ======
 
-Notes on the failures:
-
-* At the top's clock stage the slice clock pins spread by 107 ps at SS, and
-  the top's registers launch about 310 ps ahead of the slices' registers.
-  Both are estimates before routing.
-* The shift power check fails because the slice's configuration takes its
-  power from the functional workload and no sign-off report of a BIST run
-  exists. The sign-off power check run alone with the workload
-  ``test=bist_midframe`` gave 42.1 mW, of which 38.1 mW are the SRAMs, so
-  about 4.0 mW of logic against 12.4 to 13.2 mW of shift at the worst
-  pattern. Shift is then the heavier case for the IR-drop check.
-* The flat timing preview (clock-stage top, no top parasitics) passes setup
-  in every mode at both corners but fails hold between the top's own spine
-  stages by up to 248 ps at SS. In shift, hold also fails by up to 725 ps on
-  functional paths from cfg_clk registers into core_clk registers, whose
-  clocks differ by about 800 ps at the top.
-
-Every bad input failed as expected. The BIST bad input was run on the
-synthesized netlists of both levels.
+Every bad input failed as expected.

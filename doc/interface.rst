@@ -126,14 +126,14 @@ Test-Logic-Reset directly, without a release synchronizer, so it responds from
 the first rising edge of tck after trst_n rises. tms must be high while trst_n
 rises. The instruction register is 4 bits long and captures 0101.
 
-=========== ====== ========= ==============================================
-instruction code   DR length DR
-=========== ====== ========= ==============================================
-IDCODE      0001   32        0x1AEC_0001, captured
-MBIST_CTRL  1000   10        [8:0] macro select, [9] START
-MBIST_STATUS 1001  81        [0] BUSY, [8:1] DONE of slices 0 to 7, [80:9] FAIL
-BYPASS      1111   1         reset instruction; every other code selects it too
-=========== ====== ========= ==============================================
+============ ====== ========= ==============================================
+instruction  code   DR length DR
+============ ====== ========= ==============================================
+IDCODE       0001   32        0x1AEC_0001, captured
+MBIST_CTRL   1000   10        [8:0] macro select, [9] START
+MBIST_STATUS 1001   81        [0] BUSY, [8:1] DONE of slices 0 to 7, [80:9] FAIL
+BYPASS       1111   1         reset instruction; every other code selects it too
+============ ====== ========= ==============================================
 
 Bits shift in at tdi and out at tdo least significant bit first.
 MBIST_CTRL captures its current value and updates at Update-DR; it is reset to

@@ -8,13 +8,9 @@ and then through the same chain of all eight slices. The flops are swapped for
 scan flops after the floorplan and stitched by location after a first global
 placement, so the order of a chain follows the layout, not the RTL.
 
-The figures below come from the placed DEFs:
-
-* top level: ``build/aec_top/place/aec_top.def``, run 02 (first placement of
-  both levels),
-* slice: ``build/aec_slice/place/aec_slice.def``, the LANES = 1 placement
-  behind the first routed slice. It has no record in the run table yet. The
-  routed ``build/aec_slice/final/aec_slice.def`` carries the same chains.
+The figures below come from the routed designs of run 08, which run 09
+signed off: ``build/aec_top/final/aec_top.def`` and
+``build/aec_slice/final/aec_slice.def``.
 
 Chains
 ------
@@ -34,36 +30,36 @@ are.
      - whole chain
      - lockup latches
    * - 0
-     - 1,678
-     - 2,091
-     - 18,406
-     - 10
+     - 1,677
+     - 2,099
+     - 18,469
+     - 11
    * - 1
-     - 1,680
-     - 2,091
-     - 18,408
-     - 10
+     - 1,678
+     - 2,099
+     - 18,470
+     - 11
    * - 2
-     - 1,679
-     - 2,091
-     - 18,407
-     - 10
+     - 1,678
+     - 2,099
+     - 18,470
+     - 11
    * - 3
-     - 1,681
-     - 2,092
-     - 18,417
-     - 10
+     - 1,679
+     - 2,100
+     - 18,479
+     - 11
 
-* The top has 6,718 scan flops, a mean segment of 1,679.5 flops and a largest
-  deviation of 0.09%. A slice has 8,365 scan flops, a mean chain of 2,091.25
+* The top has 6,712 scan flops, a mean segment of 1,678 flops and a largest
+  deviation of 0.06%. A slice has 8,397 scan flops, a mean chain of 2,099.25
   and a largest deviation of 0.04%. Both are well inside the specification's
   5% of the level's mean.
 * A whole chain is the top segment plus eight slice chains, so one load takes
-  18,417 shift cycles, or 184 us at 100 MHz. The design holds 73,638 scan
+  18,479 shift cycles, or 185 us at 100 MHz. The design holds 73,888 scan
   flops in all.
-* The counts are those of the placement reports and of the floorplan check,
-  which walk each chain from its scan input and pass through any buffer or
-  inverter that repair put into it.
+* The counts are those of the layout reports, of the floorplan check and of
+  the scan shift check, which walk each chain from its scan input and pass
+  through any buffer or inverter that repair put into it.
 
 Order inside a level
 ~~~~~~~~~~~~~~~~~~~~
@@ -80,40 +76,45 @@ core_clk, and then enters slice 0:
 ============ ====== ======== ========
 segment      tck    cfg_clk  core_clk
 ============ ====== ======== ========
-0            45     44       1,589
-1            46     44       1,590
-2            46     44       1,589
-3            46     45       1,590
+0            45     44       1,588
+1            46     44       1,588
+2            46     44       1,588
+3            46     45       1,588
 ============ ====== ======== ========
+
+The core_clk run of each segment is laid again after the clock tree, from its
+latest branch to its earliest, so that every hop hands its bit to a register
+clocked no later.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
-Every lockup latch is a DLLx1_ASAP7_75t_R, which is transparent while its
+Every lockup latch is a DLLx1_ASAP7_75t_R (repair may size it up), which is transparent while its
 clock is low. It sits on the clock of the flop before it, so the bit launched
 at a rising edge moves on only at the falling edge, and the next flop keeps
 half a period of hold margin against the skew between the two trees.
 
-=================================== ========== ===================== ===================
-place                               per chain  instance              clock
-=================================== ========== ===================== ===================
-top, from tck to cfg_clk            1          ``scan_lockup_<i>_1`` tck
-top, from cfg_clk to core_clk       1          ``scan_lockup_<i>_2`` cfg_clk
-end of each slice chain             8          ``scan_lockup_<i>``   the slice's core_clk
-=================================== ========== ===================== ===================
+=================================== ========== ============================ =========================
+place                               per chain  instance                     clock
+=================================== ========== ============================ =========================
+top, from tck to cfg_clk            1          ``scan_lockup_<i>_1``        tck
+top, from cfg_clk to core_clk       1          ``scan_lockup_<i>_2``        cfg_clk
+top, end of the segment             1          ``scan_lockup_<i>_slices``   leaf clock of the flop
+                                                                            before it
+end of each slice chain             8          ``scan_lockup_<i>``          the slice's core_clk
+=================================== ========== ============================ =========================
 
-The top has 8 latches and each slice 4, which makes 40. The join from the end
-of a top segment into slice 0 has no latch, since the plan puts the top's
-core_clk registers on a branch balanced with the slice registers. The four
-segments of run 02 end on FIFO rows of ``u_ref_out`` and ``u_merge`` and on a
-spine stage (``u_spine_east3``), none of them a stream port register on the
-early branch. Hold on these joins is checked in the shift mode like any other
-path once the top's clock tree is built.
+The top has 12 latches and each slice 4, which makes 44. Each top segment
+ends on the west column's early clock branch, while slice 0's first flop is
+on a late tap, so the segment's last latch hands the bit on half a period
+later. Without it the shift mode missed hold by 137.5 ps at FF there (review
+finding S9). The latch joins the leaf clock net of the flop that launches
+into it once the clock tree stands, and sits next to that flop.
 
 What is not scanned
 -------------------
 
-Every flop of the slice is in a chain. At the top, run 02 left 23 flops out:
+Every flop of the slice is in a chain. At the top 25 flops are left out:
 
 .. list-table::
    :header-rows: 1
@@ -133,15 +134,13 @@ Every flop of the slice is in a chain. At the top, run 02 left 23 flops out:
    * - ``u_tap.tdo``
      - 1
      - the same, on the falling edge of tck
-   * - ``u_core_reset`` and ``u_cfg_reset``, two each
-     - 4
+   * - ``u_core_reset``, ``u_port_reset`` and ``u_cfg_reset``, two each
+     - 6
      - reset synchronizers, cleared asynchronously from their pin and
        bypassed in test_mode
 
 No ASAP7 scan flop has an asynchronous reset, so these flops have no scan
-twin in the library. The current RTL adds ``u_port_reset``, a third reset
-synchronizer for the stream readies, whose two flops join the list at the
-next top-level placement.
+twin in the library.
 
 The SRAM arrays are not in any chain. They are tested by the memory BIST
 instead.
@@ -187,10 +186,12 @@ Points to note:
   starting at 1, holds the bit shifted in inverted k - 1 times. The
   inverters that repair put into a chain add up to an even number in every
   chain of both DEFs, and the latches do not invert, so a chain of odd length
-  returns its input inverted at ``scan_out``. That holds for chains 2 and 3
-  and not for chains 0 and 1.
+  returns its input inverted at ``scan_out``. In the routed design chains 0
+  and 3 return their input inverted and chains 1 and 2 do not (scan shift
+  check, run 09).
 * scan_in and scan_out have 4 ns outside the block, counted from the mean
-  clock arrival at the registers, which lags the clock pins by the insertion
+  clock arrival at the registers (tck's for scan_in, whose chains start with
+  the TAP's registers, and core_clk's for scan_out), which lags the clock pins by the insertion
   delay of the top's tree. scan_in may change from that arrival on and must
   settle within 4 ns of it. scan_out is to be sampled between 6 ns after it
   and the next one. It comes from the lockup latch at the end of slice 4's
@@ -202,11 +203,11 @@ Points to note:
 State of the checks
 -------------------
 
-* Run: the floorplan check, whose chain test passed on the top of run 02 and
-  on both the placed and the routed LANES = 1 slice. On the routed slice the
-  same check fails its utilization test at 92.6%, because it counts the fill
-  cells. The routed slice's own report gives 50.0%.
-* Not yet run: a shift simulation through every chain of the routed netlists,
-  sign-off timing of the shift and capture modes at the top, and any pattern
-  generation. The inversion rule above comes from the netlist and has not been
-  seen in simulation.
+* Run and passed in run 09: the floorplan check's chain test on the placed
+  slice (CI), the scan shift simulation through every chain of the routed
+  netlists of both levels (256 bits a chain, no wrong or unknown bit), and
+  sign-off timing of the shift and capture modes at both levels, which
+  includes the slices' scan ports through their timing views and flat timing
+  across the hierarchy.
+* Not run: pattern generation and fault coverage, and the capture cycles of a
+  test in simulation.
