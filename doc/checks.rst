@@ -267,7 +267,9 @@ four-state reset   slice 0 unknown in 600 cycles                                
 feed points        top   725 VDD and 700 VSS points match the M9 straps             pass
 shift power        slice shift 13.02 mW of logic against BIST 3.44 mW; drop at      pass
                          shift 0.211% (VDD), 0.229% (VSS), limit 0.8%
+shift power        top   BIST 337.0 mW against shift 144.5 mW in all                pass
 top drop, spread   top   VDD 1.576%, VSS 1.240% (limit 1.6%), 551 vias a slice      pass
 ================== ===== ========================================================== ======
 
-Every bad input failed as expected.
+Every bad input failed as expected, each run in this round on the builds of runs 08
+and 09.

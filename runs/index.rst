@@ -110,3 +110,43 @@ produce the figure.
      - 0
      - 5,273
      - ``07-top-routed.rst``
+   * - 08
+     - aec_slice
+     - rebuilt at 53%, detailed route, GDS, views
+     - +26.6
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 7,059
+     - ``08-rebuild-scan-boundary.rst``
+   * - 08
+     - aec_top
+     - detailed route, GDS, flat timing (builds a to d)
+     - -0.0
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 5,368
+     - ``08-rebuild-scan-boundary.rst``
+   * - 09
+     - aec_slice
+     - whole sign-off, every mode: SIGNOFF PASS
+     - +34.4
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 7,059
+     - ``09-whole-signoff.rst``
+   * - 09
+     - aec_top
+     - whole sign-off, every mode: SIGNOFF OPEN (ir, a fault of the check)
+     - +22.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 5,446
+     - ``09-whole-signoff.rst``
