@@ -9,65 +9,85 @@ by dichotomous coordinate descent. It is built in ASAP7 at 800 MHz as a top
 level, `aec_top`, holding eight copies of one hardened partition, `aec_slice`,
 with nine SRAM macros each (72 in all).
 
-![routed slice, run 03](runs/img/03-aec_slice-routed.png)
+![routed top, run 08](runs/img/08-aec_top-routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The slice's
-first whole sign-off run passed 24 checks and failed five (run 05); the top's
-current layout has only the layout flow's own timing report (run 07). What is closed and what is open is listed
+The design is **not signed off**. Both levels are routed to GDS and have had
+a whole sign-off run in every mode (run 09): `aec_slice` ends SIGNOFF PASS,
+`aec_top` ends SIGNOFF OPEN, with only its drop check open on a fault of
+the check (see Status). What is closed and what is open is listed
 below and, item by item, in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs recorded up to commit `5926c80`, and each names the run that made it
-(records in `runs/`; "bench" is the workload run of the testbench at that
-commit).
+Figures are from the runs recorded at commit `4c213d3`; each names the run
+that made it (records in `runs/`; "bench" is the workload run of the
+testbench).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup at SS | slack >= 0 at 1.25 ns | slice +33.4 ps; top +30.6 ps (sign-off timing) | 06, 07 |
-| hold at FF | slack >= 0 | slice +7.6 ps; top +6.2 ps (sign-off timing) | 06, 07 |
+| core_clk setup at SS | slack >= 0 at 1.25 ns | slice +34.4 ps; top +22.9 ps (sign-off) | 09 |
+| hold at FF | slack >= 0 | slice +5.9 ps; top +7.0 ps (sign-off) | 09 |
+| flat timing across the hierarchy | slack >= 0, every mode, SS and FF | setup +22.6 ps, hold +5.3 ps | 09 |
 | frame period, back-to-back input | 20,000 cycles | 16,168 | bench |
 | frame latency | 20,000 cycles | 19,450 | bench |
-| slice size (LANES 1) | planned 26,000 cells | 45,726 routed | 06 |
-| top size | planned 16,000 cells | 37,571 routed, hold buffers included | 07 |
-| slice outline and utilization | 3:1, 53% | 324 x 108 um, 50.1% | 06 |
-| SLVT share | at most 25% | slice 5.6%, top 8.0% | 06, 07 |
-| hold buffers | under 10% of cell area | slice 2.0%, top 8.0% | 06, 07 |
-| slice clock taps at the top | matched within 20 ps at SS | 6.6 ps | 07 |
-| static IR drop, slice | 0.8% | 0.45% at 42.3 mW (functional workload) | 05 |
-| static IR drop, top | 1.6% | not measured | |
-| scan chains | 4 a level, within 5% of the mean | slice 2,099 to 2,100; top segments 1,676 to 1,679 | 06, 07 |
-| memory BIST | every macro passes | 72 of 72 in the bench and on the synthesized netlists | bench, check-bist-netlist |
+| slice size (LANES 1) | planned 26,000 cells | 45,634 routed | 08 |
+| top size | planned 16,000 cells | 36,697 routed, hold buffers included | 08 |
+| slice outline and utilization | 3:1, 53% | 315.90 x 105.30 um, 52.7% | 08 |
+| die outline | 6:1 | 1415.88 x 235.98 um | 08 |
+| SLVT share | at most 25% | slice 4.54%, top 8.45% | 09 |
+| hold buffers | under 10% of cell area | slice 1.99%, top 6.63% | 09 |
+| slice clock taps at the top | matched within 20 ps at SS | 5.3 ps | 09 |
+| static IR drop, slice | 0.8% | 0.49% at BIST power (sign-off); 0.23% at shift power | 09 |
+| static IR drop, top | 1.6% | sign-off 5.41% (tool row); 1.58% with slice current spread | 09 |
+| scan chains | 4 a level, within 5% of the mean | slice 2,099 to 2,100; top segments 1,677 to 1,679 | 09 |
+| memory BIST | every macro passes | 72 of 72 on the routed netlists | 09 |
 
 ## Status
 
 Closed:
 
-- specification, interface, review table, bit-exact model and its checks
-- RTL of both levels; the top-level testbench (12 runs), unit tests and
-  four-state runs pass; mutants and coverage pass at both levels
+- specification, interface, review table (R1 to R11, S1 to S13), bit-exact
+  model and its checks
+- RTL of both levels, frozen (see below); the top-level testbench (12 runs),
+  unit tests and four-state runs pass; coverage runs in CI
 - constraints for the four modes at both levels
-- slice: floorplan, scan, placement, clock tree, routing, GDS, abstract and
-  timing views per corner; in its whole sign-off run every layout, decks,
-  timing, equivalence, crossing and power check passed
+- slice: floorplan at 53%, scan, placement, clock tree, routing, GDS,
+  abstract and timing views per corner, and SIGNOFF PASS in its whole run
 - top: floorplan on the routed slice, the planned clock structure, routing
-  and GDS
+  and GDS; flat timing across the hierarchy, scan shift through every chain
+  and memory BIST of the routed netlists pass
 
 Open:
 
-- slice whole sign-off: gate-level simulation, the register-by-register RTL
-  comparison and the record (fixes made, not yet re-run), and utilization
-  (50.1% against 53%)
+- top: its whole run ends SIGNOFF OPEN (28 checks pass, setup +22.9 ps,
+  hold +7.0 ps, DRC and LVS clean); the one open item is the drop check
+  below, so the top is not signed off
+- top drop: the sign-off drop check puts each hardened slice's whole current
+  on the one grid node nearest its centre and reads 5.41% (VDD) and 4.82% (VSS) against 1.6%
+  (pending row `aec_top:ir`, a fault of the check). The project's own run
+  with each slice's current spread over its 551 supply vias reads 1.58%
+  (VDD) and 1.24% (VSS), which is within the limit with little margin.
 - top mutants at a release: the top's mutant bar is met with the BIST fault
   bench (27 of 30 caught in the all draw), but a release counts only the main
   testbench, which catches 25 of 30 (bar 26) because it has no failing macro
-- top: its sign-off slack, electrical and clocks checks pass on the second
-  build of run 07 (setup +30.6 ps, hold +6.2 ps); no whole sign-off run yet,
-  nor IR drop, flat timing across the hierarchy or the BIST simulation of the
-  routed netlists
-- IR drop at scan shift power, which the own check shows heavier than BIST
 - the locked limits give twice the specification's planned cell counts
-  (52,000 and 32,000)
+  (52,000 and 32,000 against 26,000 and 16,000); the size check is held to
+  the locked figures (pending row `locked_cells`)
+- known weaknesses, listed in the design review and the run records: the TAP
+  resets to BYPASS although it has an IDCODE register (S8, as planned), the
+  frame latency leaves 2.7% of margin, the fakeram macros have no layout and
+  typical-only timing views, mutant survivors that change nothing at any
+  port remain, and the four SRAM wrappers, the RTL's reset-armed assertions
+  and the two levels' route scripts repeat each other nearly line for line
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit `710a997`, after the last
+changes that the sign-off runs called for (review findings S11 and S12). The
+floorplan at 53% gives a slice of 315.90 x 105.30 um and a die of
+1415.88 x 235.98 um (run 08); the specification, section Outlines and RTL
+freeze, holds them. From here an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Building and testing
 
@@ -76,22 +96,27 @@ The test command, run by CI:
     make ci
 
 It runs the model checks, the unit testbenches, the sign-off command's lock,
-design, bench and mutant checks at both levels, the slice flow through
-placement with its equivalence proof, the early constraint checks, and the
-floorplan and scan check with its planted-fault run. `make signoff` builds
-both levels from a clean checkout to GDS and runs the whole sign-off.
+design, bench, coverage and mutant checks at both levels, the slice flow
+through placement with its equivalence proof, the early constraint checks,
+and the floorplan and scan check with its planted-fault run.
+
+    make signoff
+
+builds both levels from a clean checkout to GDS and runs the whole sign-off
+of each level and the project's own checks (`make checks`, described in the
+note Project checks). Make `build/` a link to a folder outside the checkout
+before a long run.
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD and KLayout, Python 3 with NumPy, and the four team tools described in
 `tools/README.rst` (synthesis, layout, simulation and equivalence), with the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Make `build/` a link to
-a folder outside the checkout before a long run.
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, constraints note, integration notes, scan, BIST, pin order |
+| `doc/` | specification, interface, design review, constraints note, integration notes, scan, BIST, pin order, project checks |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, its checks and the case generator |
 | `tb/`, `tests/` | top-level testbench, simulation models, unit tests, cases |
