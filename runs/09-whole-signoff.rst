@@ -121,7 +121,8 @@ The top's mutants pass only with the extra bench. By the main bench alone
 the top catches 25 of 30 in the all draw and 18 of 20 in control, which a
 release would count. The drop stays open as a tool row (``aec_top:ir``):
 the check puts each slice's whole current on the node nearest its centre.
-Its figures are recorded in ``runs/signoff.csv``.
+Its figures are recorded in ``runs/signoff.csv``. The layout that this run
+signed off is pictured in ``runs/img/09-aec_top-routed.png``.
 
 Project checks
 --------------

@@ -9,7 +9,7 @@ by dichotomous coordinate descent. It is built in ASAP7 at 800 MHz as a top
 level, `aec_top`, holding eight copies of one hardened partition, `aec_slice`,
 with nine SRAM macros each (72 in all).
 
-![routed top, run 08](runs/img/08-aec_top-routed.png)
+![routed top, as signed off in run 09](runs/img/09-aec_top-routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had
 a whole sign-off run in every mode (run 09): `aec_slice` ends SIGNOFF PASS,
