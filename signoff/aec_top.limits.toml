@@ -84,3 +84,7 @@ max = 20000
 [[goal]]
 figure = "bench_frame_latency_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"
+max = 334120
