@@ -10,7 +10,7 @@ export FLOW_HOME
 PYTHON ?= python3
 
 KIT_MODELS := $(CHECKS_DIR)/models/asap7_cells.v
-SRAM_MODELS := $(addprefix tb/models/,fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_256x32.sv)
+SRAM_MODELS := $(addprefix tb/models/,aec_sram_fault.sv fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_256x32.sv)
 RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS)
 SLICE_NETLIST = build/aec_slice/$(SLICE_STAGE)/aec_slice.v
 TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v

@@ -45,6 +45,7 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/aec_sram_fault.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"

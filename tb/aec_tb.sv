@@ -33,6 +33,8 @@ module aec_tb;
   localparam int STATUS_OVERRUN = 5;
   localparam int STATUS_BIST_DISCARD = 6;
 
+  localparam int HIST_POSITION = 6;        // macro position of u_hist in SELECT and FAIL
+
   // CLOCKS
 
   real core_period = 1.25;
@@ -138,6 +140,9 @@ module aec_tb;
   int watchdog_cycles = 200000;
 
   task automatic finish_bench();
+    if (latency_frames > 0)
+      $display("frame latency: %0d frames, at most %0d cycles (frame %0d)", latency_frames, latency_worst,
+               latency_worst_frame);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -301,6 +306,47 @@ module aec_tb;
   int ref_frames_done = 0;
   int ref_frame_end [FRAME_CAPACITY];
 
+  // FRAME LATENCY
+
+  // From a frame's last input word to the last word of its mic_out, less the cycles in which the
+  // bench held mic_out with a word waiting, which the partition cannot be asked to make up
+  int mic_out_stalls = 0;
+  int mic_frame_stalls [FRAME_CAPACITY];
+  int ref_frame_stalls [FRAME_CAPACITY];
+  int latency_frames = 0;
+  int latency_worst = 0;
+  int latency_worst_frame = -1;
+  int latency_limit = FRAME_LIMIT;  // +frame_limit may lower it, to show that the check fails
+
+  task automatic check_latency(input int frame);
+    int index;
+    int last_input;
+    int stalls;
+    int latency;
+    index = frame % FRAME_CAPACITY;
+    if (frame >= mic_frames_done || frame >= ref_frames_done) begin
+      fail($sformatf("output frame %0d ended with only %0d microphone and %0d reference frames in", frame,
+                     mic_frames_done, ref_frames_done));
+      return;
+    end
+    if (mic_frame_end[index] > ref_frame_end[index]) begin
+      last_input = mic_frame_end[index];
+      stalls = mic_frame_stalls[index];
+    end else begin
+      last_input = ref_frame_end[index];
+      stalls = ref_frame_stalls[index];
+    end
+    latency = cycle - last_input - (mic_out_stalls - stalls);
+    latency_frames++;
+    if (latency > latency_worst || latency_worst_frame < 0) begin
+      latency_worst = latency;
+      latency_worst_frame = frame;
+    end
+    if (latency > latency_limit)
+      fail($sformatf("frame %0d took %0d cycles from its last input word at cycle %0d to the end of its mic_out, over %0d",
+                     frame, latency, last_input, latency_limit));
+  endtask
+
   bit sources_restart = 1'b0;
   int core_release_cycle = 0;
   int both_last_count = 0;    // cycles in which both inputs took a word with last
@@ -321,6 +367,7 @@ module aec_tb;
           mic_discarding = 1'b0;
       end else if (mic_in_last || mic_position == MIC_WORDS - 1) begin
         mic_frame_end[mic_frames_done % FRAME_CAPACITY] = cycle;
+        mic_frame_stalls[mic_frames_done % FRAME_CAPACITY] = mic_out_stalls;
         mic_frames_done++;
         mic_position = 0;
         mic_discarding = !mic_in_last;
@@ -343,6 +390,7 @@ module aec_tb;
           ref_discarding = 1'b0;
       end else if (ref_in_last || ref_position == REF_WORDS - 1) begin
         ref_frame_end[ref_frames_done % FRAME_CAPACITY] = cycle;
+        ref_frame_stalls[ref_frames_done % FRAME_CAPACITY] = mic_out_stalls;
         ref_frames_done++;
         ref_position = 0;
         ref_discarding = !ref_in_last;
@@ -460,6 +508,7 @@ module aec_tb;
         mic_out_next = frame;
       end
       mic_out_end[mic_out_next % FRAME_CAPACITY] = cycle;
+      check_latency(mic_out_next);
       mic_out_seen[mic_out_next % FRAME_CAPACITY] = 1'b1;
       mic_out_next++;
       mic_out_word = 0;
@@ -514,6 +563,8 @@ module aec_tb;
       take_ref_out();
 
     mic_out_stalled = mic_out_valid && !mic_out_ready;
+    if (rst_n && mic_out_stalled)
+      mic_out_stalls++;
     mic_out_held = {mic_out_last, mic_out_data};
     ref_out_stalled = ref_out_valid && !ref_out_ready;
     ref_out_held = {ref_out_last, ref_out_data};
@@ -984,6 +1035,7 @@ module aec_tb;
     logic [80:0] status;
     bit busy;
     logic [7:0] done;
+    logic [7:0] stuck_high;
 
     // TAP instructions
     enter_phase("bist: TAP instructions");
@@ -1091,6 +1143,31 @@ module aec_tb;
     wait_delivered(2, 2);
     settle(500);
     check_status({1'b0, case_status}, 7'h7F, "bist");
+
+    // Stuck bits in the history macros, every slice at each polarity in one of two runs, then a run
+    // that leaves the history macros out and one with the faults gone
+    enter_phase("bist: stuck bits in the history macros");
+    stuck_high = 8'h33;
+    void'($value$plusargs("stuck_high=%h", stuck_high));
+    bist_with_faults(stuck_high, ~stuck_high, 9'h1FF);
+    bist_with_faults(~stuck_high, stuck_high, 9'h1FF);
+    bist_with_faults(stuck_high, ~stuck_high, 9'h1FF & ~(9'h1 << HIST_POSITION));
+    bist_with_faults(8'h00, 8'h00, 9'h1FF);
+  endtask
+
+  task automatic bist_with_faults(input logic [7:0] high, input logic [7:0] low, input logic [8:0] select);
+    logic [71:0] expected;
+    expected = '0;
+    if (select[HIST_POSITION])
+      for (int slice = 0; slice < 8; slice++)
+        if (high[slice] || low[slice])
+          expected[9 * slice + HIST_POSITION] = 1'b1;
+    aec_sram_fault::hist_stuck_high = high;
+    aec_sram_fault::hist_stuck_low = low;
+    mbist_control(select, 1'b0);
+    mbist_control(select, 1'b1);
+    mbist_wait($sformatf("select %03h, history bits stuck at 1 in slices %02h and at 0 in %02h", select, high, low),
+               -1, 1'b0, 1'b0, expected);
   endtask
 
   task automatic run_bist_midframe();
@@ -1546,6 +1623,9 @@ module aec_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("errors=%d", error_limit));
+    void'($value$plusargs("frame_limit=%d", latency_limit));
+    if (latency_limit > FRAME_LIMIT)
+      fail($sformatf("+frame_limit=%0d would loosen the limit of %0d cycles", latency_limit, FRAME_LIMIT));
     void'($urandom(seed));
     watchdog_cycles = (test_name == "backpressure" || test_name == "fullscale") ? 400000 : 200000;
     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);

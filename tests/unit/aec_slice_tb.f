@@ -1,5 +1,6 @@
 tb/models/ICGx1_ASAP7_75t_R.sv
 tb/models/fakeram_256x128.sv
+tb/models/aec_sram_fault.sv
 tb/models/fakeram_256x64.sv
 tb/models/fakeram7_128x64.sv
 tb/models/fakeram7_256x32.sv
