@@ -12,6 +12,8 @@ module aec_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int FRAME_LIMIT = 20000;      // a lone frame is processed within this many cycles of its last input word
   localparam int BIST_HOLD_CYCLES = 2874;  // inputs held by a BIST run that starts with no frame in the slices
+  localparam int RECORDED_FRAME_CYCLES = 16168;    // workload figures of the signed-off RTL
+  localparam int RECORDED_LATENCY_CYCLES = 19450;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h04;
@@ -1025,6 +1027,11 @@ module aec_tb;
     end
     $display("FIGURE frame_cycles %0d", period);
     $display("FIGURE frame_latency_cycles %0d", latency);
+
+    // The schedule is fixed by the frozen RTL, so a change of even one cycle must come with a new record
+    if (period != RECORDED_FRAME_CYCLES || latency != RECORDED_LATENCY_CYCLES)
+      fail($sformatf("workload schedule: frame period %0d and latency %0d cycles, recorded %0d and %0d", period,
+                     latency, RECORDED_FRAME_CYCLES, RECORDED_LATENCY_CYCLES));
     finish_case("workload");
   endtask
 
