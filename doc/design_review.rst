@@ -208,9 +208,12 @@ Second set of cases
        so a board test that reads the identification right after reset reads
        a single bypass bit. Found by reasoning.
      - low
-     - None yet. The plan of record names BYPASS, and the SoC's chip-level
-       TAP owns device identification; this stays listed.
-     - TAP unit test checks the planned behaviour only.
+     - The instruction register loads IDCODE at trst_n and in
+       Test-Logic-Reset; the plan named BYPASS and was wrong there. An RTL
+       change after the freeze, with this row as its reason.
+     - TAP unit test: after trst_n, after five TMS-high clocks, and on the
+       first tck edge, Shift-DR reads 0x1AEC_0001 with no instruction loaded;
+       the three checks fail on the old RTL.
    * - S9
      - The slice's timing views were written from its functional constraints,
        whose scan_en case analysis and false paths removed every scan-port

@@ -124,15 +124,18 @@ tdo    out   changes on the falling edge of tck; 0 outside Shift-IR and Shift-DR
 The TAP follows the IEEE 1149.1 state machine. trst_n resets it to
 Test-Logic-Reset directly, without a release synchronizer, so it responds from
 the first rising edge of tck after trst_n rises. tms must be high while trst_n
-rises. The instruction register is 4 bits long and captures 0101.
+rises. The instruction register is 4 bits long and captures 0101. IDCODE is
+the instruction at Test-Logic-Reset, so a tester that goes from reset straight
+to Shift-DR reads 0x1AEC_0001 without an instruction scan, as IEEE 1149.1 asks
+of a device with an identification register.
 
 ============ ====== ========= ==============================================
 instruction  code   DR length DR
 ============ ====== ========= ==============================================
-IDCODE       0001   32        0x1AEC_0001, captured
+IDCODE       0001   32        0x1AEC_0001, captured; reset instruction
 MBIST_CTRL   1000   10        [8:0] macro select, [9] START
 MBIST_STATUS 1001   81        [0] BUSY, [8:1] DONE of slices 0 to 7, [80:9] FAIL
-BYPASS       1111   1         reset instruction; every other code selects it too
+BYPASS       1111   1         every unused code selects it too
 ============ ====== ========= ==============================================
 
 Bits shift in at tdi and out at tdo least significant bit first.
@@ -180,7 +183,7 @@ Each reset acts on its own domain only.
   and read 0 after rst_n.
 * cfg_rst_n: the registers return to their defaults and STATUS reads 0. The
   core takes the defaults at its next frame start. Streams are not affected.
-* trst_n: the TAP returns to Test-Logic-Reset with BYPASS. A BIST run in
+* trst_n: the TAP returns to Test-Logic-Reset with IDCODE. A BIST run in
   progress completes, and its results stay readable in MBIST_STATUS.
 
 No port accepts a transfer while the logic behind it is in reset. The first

@@ -294,7 +294,8 @@ bist     0        0          as in func, BIST engines running
   at the asynchronous assertion of rst_n.
 * The TAP state, instruction register and MBIST_CTRL update stage are reset
   asynchronously by trst_n and are kept out of the scan chains; the TAP is the
-  test controller. aec_bist_ctrl starts a run only on a 0 to 1 change of the
+  test controller. The instruction register resets to IDCODE (IEEE 1149.1), so
+  Shift-DR straight after reset reads 0x1AEC_0001. aec_bist_ctrl starts a run only on a 0 to 1 change of the
   synchronized START that it sees after its own reset.
 
 Outlines and RTL freeze
@@ -306,6 +307,11 @@ before it: BIST BUSY leaves a register before it crosses into tck (review
 finding S11), and the RTL's assertions arm only once their reset has been
 seen (S12). From here an RTL change needs a reason from a report, a review
 finding or a failing test, and the finding goes into the design review.
+
+Changes since the freeze:
+
+* The TAP's instruction register resets to IDCODE instead of BYPASS (review
+  finding S8). Only ``aec_tap`` changes, so only the top is built again.
 
 The floorplan at 53% gives these outlines (run 08), which are to be held from
 now on:

@@ -91,11 +91,13 @@ module aec_tap (
       instruction_shift <= {tdi, instruction_shift[3:1]};
   end
 
+  // IDCODE at Test-Logic-Reset, as IEEE 1149.1 asks of a device with an
+  // identification register (review finding S8)
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n)
-      instruction <= BYPASS;
+      instruction <= IDCODE;
     else if (state == TEST_LOGIC_RESET)
-      instruction <= BYPASS;
+      instruction <= IDCODE;
     else if (state == UPDATE_IR)
       instruction <= instruction_shift;
   end

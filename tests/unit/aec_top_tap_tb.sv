@@ -87,6 +87,13 @@ module aec_top_tap_tb;
     check(captured[3:0] == 4'b0101, $sformatf("IR captured %b", captured[3:0]));
   endtask
 
+  // IDCODE is the instruction at Test-Logic-Reset, so Shift-DR reads it with no IR scan
+  task automatic expect_idcode(input string what);
+    logic [80:0] data_out;
+    shift(1'b0, 32, '0, data_out);
+    check(data_out[31:0] == 32'h1AEC_0001, $sformatf("%s: IDCODE gave %h", what, data_out[31:0]));
+  endtask
+
   task automatic expect_bypass(input string what);
     logic [80:0] data_out;
     shift(1'b0, 9, 81'h1b2, data_out);
@@ -115,9 +122,9 @@ module aec_top_tap_tb;
     move(1'b1);
     move(1'b0);
     move(1'b0);
-    for (int i = 0; i < 8; i++)
-      clock(i == 7, 1'(8'b1011_0010 >> i), data_out[i]);
-    check(data_out[7:0] == 8'b0110_0100, $sformatf("first edge after trst_n: bypass gave %b", data_out[7:0]));
+    for (int i = 0; i < 32; i++)
+      clock(i == 31, 1'b0, data_out[i]);
+    check(data_out[31:0] == 32'h1AEC_0001, $sformatf("first edge after trst_n: IDCODE gave %h", data_out[31:0]));
     move(1'b1);
     move(1'b0);
 
@@ -196,7 +203,7 @@ module aec_top_tap_tb;
     load_instruction(BYPASS);
     expect_bypass("BYPASS");
 
-    // TEST-LOGIC-RESET CLEARS MBIST_CTRL AND SELECTS BYPASS
+    // TEST-LOGIC-RESET CLEARS MBIST_CTRL AND SELECTS IDCODE
     load_instruction(MBIST_CTRL);
     shift(1'b0, 10, 81'h3ff, data_out);
     check(mbist_start && mbist_select == 9'h1ff, "MBIST_CTRL set before Test-Logic-Reset");
@@ -204,7 +211,7 @@ module aec_top_tap_tb;
     #1ns;
     check(!mbist_start && mbist_select == '0, "Test-Logic-Reset clears MBIST_CTRL");
     move(1'b0);
-    expect_bypass("after Test-Logic-Reset");
+    expect_idcode("after five TMS-high clocks");
 
     // TRST_N WITH TCK STOPPED
     load_instruction(MBIST_CTRL);
@@ -222,7 +229,7 @@ module aec_top_tap_tb;
     #5ns;
     tck_running = 1'b1;
     move(1'b0);
-    expect_bypass("after trst_n");
+    expect_idcode("after trst_n");
     load_instruction(MBIST_CTRL);
     shift(1'b0, 10, 81'h000, data_out);
     check(data_out[9:0] == 10'h000, "MBIST_CTRL reads 0 after trst_n");
