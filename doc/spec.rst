@@ -298,6 +298,32 @@ bist     0        0          as in func, BIST engines running
   Shift-DR straight after reset reads 0x1AEC_0001. aec_bist_ctrl starts a run only on a 0 to 1 change of the
   synchronized START that it sees after its own reset.
 
+Size
+----
+
+The requirements estimate 26,000 cells a slice and 16,000 at the top (224,000
+in all), with two multiply-accumulate lanes a slice. The design is larger, and
+runs at LANES 1:
+
+============ ============ ============ ==========================================
+level        synthesized  routed       note
+============ ============ ============ ==========================================
+aec_slice    40,805       45,634       taps, tree and hold buffers included
+aec_top      15,874       36,697       hold buffers included, slices not counted
+all levels   \-           341,704      eight slices and the top, logic cells only
+============ ============ ============ ==========================================
+
+Synthesized and routed counts are from runs 08 and 09, the count in all levels
+from the sign-off of run 09 (8 x 40,729 + 15,872 logic cells, without taps and
+fill). The first synthesis (run 01) measured the reason: the DCD solver alone
+is about 14,000 cells with 2,804 flops, because ASAP7 has no enable flop and
+every held register costs a multiplexer. The slice came to 45,239 cells at
+LANES 1, 51,914 at LANES 2 and 68,297 at LANES 4, so we took LANES 1, the
+nearest to the estimate, which the requirements accept. The locked size
+limits are a ceiling at twice each estimate (52,000 and 32,000 cells), since
+the requirements call their counts estimates and synthesis settings alone move
+a count by half.
+
 Outlines and RTL freeze
 -----------------------
 
