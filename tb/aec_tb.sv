@@ -1047,6 +1047,10 @@ module aec_tb;
     // TAP instructions
     enter_phase("bist: TAP instructions");
     tap_reset();
+    tap_scan(1'b0, 32, 128'h0, captured);
+    if (captured[31:0] != IDCODE_VALUE)
+      fail($sformatf("a data scan right after Test-Logic-Reset read %08h, expected IDCODE %08h", captured[31:0],
+                     IDCODE_VALUE));
     check_idcode();
     load_instruction(IR_BYPASS);
     tap_scan(1'b0, 8, 128'hB3, captured);
