@@ -18,13 +18,14 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
 .PHONY: checks checks-bad check-slvt check-slvt-bad check-holdbuf check-holdbuf-bad check-clocks check-clocks-bad \
   check-flat-timing check-flat-timing-bad flat-timing-preview check-scan-shift check-scan-shift-bad \
   check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad check-shift-power check-shift-power-bad \
-  bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks
+  bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks bench-latency-bad
 
 checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-netlist check-xreset \
   check-shift-power check-bump-sources check-ir-top
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
-  check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad
+  check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
+  bench-latency-bad
 
 $(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
 $(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))
@@ -312,3 +313,17 @@ lint-checks:
 	  scripts/sim/scan_shift_checker.sv scripts/sim/scan_shift_top_tb.sv
 	$(LINT_VERILATOR) --top-module bist_netlist_tb $(call design_rtl,aec_top) $(RTL_MODELS) scripts/sim/bist_netlist_tb.sv
 	$(LINT_VERILATOR) --top-module xreset_slice_tb $(call design_rtl,aec_slice) $(RTL_MODELS) $(XRESET_BENCH)
+
+# FRAME LATENCY
+# Every bench run checks each frame's latency. The bad input lowers the limit under what the rounding
+# run measures, and the run must then fail on a frame.
+LATENCY_BAD := tests/cases/latency_bad/plusargs
+
+bench-latency-bad: $(BENCH_DIR)/obj/aec_tb
+	@test -s $(LATENCY_BAD) || { echo "bench-latency-bad: no $(LATENCY_BAD)"; exit 1; }
+	@./$(BENCH_DIR)/obj/aec_tb $$(cat $(LATENCY_BAD)) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/latency_bad.log 2>&1 || true
+	@if grep -q '^BENCH PASS' $(BENCH_DIR)/latency_bad.log; then echo "bench-latency-bad: the run passed"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(BENCH_DIR)/latency_bad.log || { echo "bench-latency-bad: the run gave no verdict"; exit 1; }
+	@grep -m 1 -E 'frame [0-9]+ took [0-9]+ cycles' $(BENCH_DIR)/latency_bad.log \
+	  || { echo "bench-latency-bad: the run failed, but not on a frame's latency"; exit 1; }
+	@echo "bench-latency-bad: failed as expected"
