@@ -228,6 +228,11 @@ testbench runs ``bist`` and ``bist_midframe``       72 of 72 macros pass through
 (top RTL)                                           also with START in the middle of a frame, and a
                                                     run from idle slices holds the inputs for the
                                                     interface note's time to the cycle
+testbench run ``bist``, stuck bits planted in the   with bit 8s + 3 of u_hist stuck at 1 in slices 0,
+history macros' model (RTL of both levels)          1, 4 and 5 and at 0 in the others, then the
+                                                    reverse, FAIL reads exactly position 6 of every
+                                                    slice. A run without position 6, and a run with
+                                                    the faults gone, read FAIL 0.
 top BIST fault bench (``tb/aec_bist_fault_tb.sv``,  stuck-at-1 and stuck-at-0 bits in u_hist of chosen
 three runs, top RTL)                                slices read FAIL at exactly position 6 of those
                                                     slices with DONE 0xFF, and a run without

@@ -186,6 +186,25 @@ it never sees reset.
 Data outputs and the top are not checked. The TAP with ``tck`` stopped is a
 case of the four-state runs on the RTL.
 
+Frame latency
+-------------
+
+Every testbench run checks each output frame against the specification's
+20,000 core_clk cycles. A frame's latency runs from its last input word
+(microphone or reference, whichever ends later) to the last word of its
+mic_out, less the cycles in which the bench held mic_out with a word waiting,
+because the partition cannot make those up. A late frame fails the run with
+its number and latency, and every run prints its worst frame at the end. The
+workload's ``frame_latency_cycles`` figure keeps the plain difference; its
+mic_out is always ready, so the two agree there.
+
+The RTL is frozen, so the workload run also requires its frame period and
+latency to equal the recorded 16,168 and 19,450 cycles.
+
+The bad input (``tests/cases/latency_bad``) is the rounding run with the
+limit lowered to 19,000 cycles by ``+frame_limit``, which can only lower it.
+``bench-latency-bad`` passes only when that run fails on a frame's latency.
+
 Shift against BIST power
 ------------------------
 

@@ -111,8 +111,8 @@ stage = "layout"
 reason = "the top's scan segments and lockup latches are inserted by the layout flow, which rewires the slices' scan inputs into the chains; those inputs reach only the scan inputs of the slices' flops, which scan_en = 0 leaves unused, so they are held at 0 for the comparison"
 
 # EXTRA BENCH
-# The main bench never sees a failing macro, so this one forces stuck bits on the history macros of
-# chosen slices and reads the FAIL bits through the TAP. It reaches into the macros, so it runs on RTL only.
+# The main bench's bist run plants stuck history bits through the macro's model. This one forces them
+# on the read data from outside, on other slice choices, so it reaches into the macros and runs on RTL only.
 [[extra_bench]]
 top = "aec_bist_fault_tb"
 files = ["tb/aec_stuck_bit.sv", "tb/aec_bist_fault_tb.sv"]
