@@ -4,6 +4,7 @@
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
+HANDOFF_BAD := tests/cases/handoff_bad
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture bist
 
@@ -18,7 +19,7 @@ handoff_check = $(4) flow/handoff/check.sh $(1) $(2) $(3)
 handoff_gds_settings = HANDOFF_TOP=aec_top HANDOFF_BLOCK=aec_slice HANDOFF_BLOCK_COUNT=8 HANDOFF_ALLOW_EMPTY='fakeram.*'
 handoff_sdc_settings = HANDOFF_SLICE_LIB=$(HANDOFF)/aec_slice/aec_slice_SS.lib HANDOFF_NETLIST=$(HANDOFF)/aec_top/aec_top.v
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-bad
 
 handoff:
 	@if [ -z "$(HANDOFF_RUN)" ]; then echo "handoff: name the run, as in make handoff HANDOFF_RUN=10"; exit 1; fi
@@ -70,4 +71,29 @@ handoff-check:
 	done; \
 	$(call handoff_check,gds,$(HANDOFF)/aec_top/aec_top.gds,$(HANDOFF_WORK)/check/aec_top.gds.log, \
 	  $(handoff_gds_settings)) || failed=1; \
+	exit $$failed
+
+# Each faulty copy of a file of the set must fail its check, with the line
+# that the case expects
+handoff-bad:
+	@[ -s $(HANDOFF)/MANIFEST ] || { echo "handoff-bad: the faults are made from a good set, so make handoff first"; exit 1; }
+	@rm -rf build/handoff_bad && mkdir -p build/handoff_bad
+	@klayout -zz -r $(HANDOFF_BAD)/faults.py -rd source=$(HANDOFF) -rd target=build/handoff_bad
+	@failed=0; \
+	while read -r kind file pattern; do \
+	  name=$${file%.*}; level=$$(echo $$name | grep -oE '^aec_(slice|top)'); log=build/handoff_bad/$$file.log; \
+	  case $$kind in \
+	    liberty) settings="HANDOFF_LIBRARY=$$name HANDOFF_CELL=$$level HANDOFF_PINS=$(HANDOFF_WORK)/check/$$level.pins" ;; \
+	    lef) settings="HANDOFF_CELL=$$level HANDOFF_PINS=build/handoff_bad/$$level.pins" ;; \
+	    sdc) settings="$(handoff_sdc_settings)" ;; \
+	    gds) settings="$(handoff_gds_settings)" ;; \
+	  esac; \
+	  if env $$settings flow/handoff/check.sh $$kind build/handoff_bad/$$file $$log > $$log.out; then \
+	    echo "handoff-bad: the faulty $$file passed"; failed=1; \
+	  elif ! cat $$log $$log.out | grep -qE "$$pattern"; then \
+	    echo "handoff-bad: $$file failed, but without '$$pattern'"; failed=1; \
+	  else \
+	    echo "handoff-bad: $$file failed as expected: $$(cat $$log $$log.out | grep -m1 -E "$$pattern")"; \
+	  fi; \
+	done < $(HANDOFF_BAD)/expected_failures; \
 	exit $$failed
