@@ -14,41 +14,30 @@ sign-off (run 09). Each figure below names the run it comes from.
 Hand-off files
 --------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 38 32 30
+``make handoff HANDOFF_RUN=N`` writes the set below to ``build/handoff`` from
+the final stages of both levels, reads every Liberty, LEF, SDC and GDS file
+back, and lists each file with its size and SHA-256 in ``MANIFEST``. Corners
+are SS, TT and FF.
 
-   * - file
-     - content
-     - state
-   * - ``build/aec_top/final/aec_top.gds``
-     - the top level with the slice layout merged
-     - built, run 08
-   * - ``build/aec_top/final/aec_top.v``, ``aec_top.spef``
-     - the routed top's netlist and parasitics (the slices as blocks)
-     - built, run 08
-   * - ``build/aec_slice/final/aec_slice.gds``
-     - the routed slice
-     - built, run 08
-   * - ``build/aec_slice/views/aec_slice.lef``
-     - the slice's abstract
-     - written from the routed slice
-   * - ``build/aec_slice/views/aec_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - the slice's timing models at three corners
-     - written from the routed slice
-   * - ``build/aec_slice/final/aec_slice.v``, ``aec_slice.spef``
-     - the routed slice's netlist and parasitics
-     - built, run 08
-   * - ``constraints/aec_top/*.sdc``, ``constraints/aec_slice/*.sdc``
-     - constraints of each level for the modes func, shift, capture and bist
-     - in the repository
-   * - the notes North-edge pin order, Scan and Memory BIST
-     - the pin order written for the audio subsystem, the scan description
-       and the BIST description
-     - in the repository, the pin order generated from the routed top
+* ``aec_slice/aec_slice.lef``, the slice's abstract
+* ``aec_slice/aec_slice_<corner>.lib``, the slice's timing models, with the
+  scan arcs
+* ``aec_slice/aec_slice.v``, the routed slice's netlist
+* ``aec_slice/aec_slice_<corner>.spef``, the slice's parasitics (one
+  extraction, since the kit has one set of rules)
+* ``aec_top/aec_top.gds``, the top with the slice's layout merged and the
+  SRAM cells empty
+* ``aec_top/aec_top.lef``, the abstract of the whole canceller
+* ``aec_top/aec_top_<corner>.lib``, the canceller's timing models, with the
+  arcs of every mode and the scan arcs
+* ``aec_top/aec_top.v``, the routed top's netlist, the slices as blocks
+* ``aec_top/aec_top_<corner>.spef``, the top's parasitics (one extraction)
+* ``aec_top/aec_top_<mode>.sdc``, the constraints of func, shift, capture and
+  bist, written out in full
+* ``MANIFEST``, the run, the commit and every file's size and SHA-256
 
-None of these files is committed. ``make signoff`` builds them from a clean
-checkout.
+The north-edge pin order and the Scan and Memory BIST notes stay in the
+repository. Nothing under ``build`` is committed.
 
 Top-level GDS
 ~~~~~~~~~~~~~

@@ -107,6 +107,8 @@ of each level and the project's own checks (`make checks`, described in the
 note Project checks). Make `build/` a link to a folder outside the checkout
 before a long run.
 
+`make handoff HANDOFF_RUN=N` writes the integration set of the final layouts to `build/handoff/` and checks it (see the integration notes, Hand-off files).
+
 The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD and KLayout, Python 3 with NumPy, and the four team tools described in
 `tools/README.rst` (synthesis, layout, simulation and equivalence), with the
