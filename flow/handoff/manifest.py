@@ -17,9 +17,8 @@ args = parser.parse_args()
 
 # SOURCE
 commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
-                         text=True, check=True).stdout.strip()
-tree = "clean tree" if not changes else "tree with uncommitted changes to tracked files"
+changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout.strip()
+tree = "clean tree" if not changes else "tree with uncommitted or untracked files"
 written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
 stages = []
 for entry in args.stage:
