@@ -17,14 +17,14 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
 
 .PHONY: checks checks-bad check-slvt check-slvt-bad check-holdbuf check-holdbuf-bad check-clocks check-clocks-bad \
   check-flat-timing check-flat-timing-bad flat-timing-preview check-scan-shift check-scan-shift-bad \
-  check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad check-shift-power check-shift-power-bad \
+  bist-svf check-bist-svf check-bist-svf-bad check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad check-shift-power check-shift-power-bad \
   bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks
 
-checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-netlist check-xreset \
+checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-svf check-bist-netlist check-xreset \
   check-shift-power check-bump-sources check-ir-top
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
-  check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad
+  check-bist-svf-bad check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad
 
 $(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
 $(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))
@@ -196,6 +196,7 @@ BIST_DIR := $(CHECKS_DIR)/bist_netlist
 BIST_TOP_NETLIST ?= $(TOP_NETLIST)
 BIST_SLICE_NETLIST ?= $(SLICE_NETLIST)
 BIST_BAD_MODEL := tests/cases/bist_netlist_bad/fakeram_256x128.sv
+SVF_BAD := tests/cases/bist_svf_bad
 
 check-bist-netlist: $(KIT_MODELS)
 	@$(call simulation_run,$(BIST_DIR)/good,$(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(SRAM_MODELS) \
@@ -209,6 +210,29 @@ check-bist-netlist-bad: $(KIT_MODELS)
 	fi
 	@grep -q 'FAIL bits 000111111' $(BIST_DIR)/bad/sim.log || { echo "check-bist-netlist-bad: no coefficient macro failed"; exit 1; }
 	@echo "check-bist-netlist-bad: failed as expected"
+
+bist-svf:
+	$(PYTHON) scripts/bist_svf.py
+
+check-bist-svf:
+	@$(PYTHON) scripts/bist_svf.py --check
+
+# A map with two macros swapped, and an SVF with a value wider than its scan
+check-bist-svf-bad:
+	@mkdir -p $(CHECKS_DIR)/bist_svf
+	@sed -f $(SVF_BAD)/map.sed scripts/bist_map.toml > $(CHECKS_DIR)/bist_svf/map.toml
+	@if $(PYTHON) scripts/bist_svf.py --map $(CHECKS_DIR)/bist_svf/map.toml --check > $(CHECKS_DIR)/bist_svf/map.log 2>&1; then \
+	  echo "check-bist-svf-bad: the swapped macros passed"; exit 1; \
+	fi
+	@grep -q -F -f $(SVF_BAD)/map_failure $(CHECKS_DIR)/bist_svf/map.log || \
+	  { cat $(CHECKS_DIR)/bist_svf/map.log; echo "check-bist-svf-bad: the map failed, but not on the swap"; exit 1; }
+	@if $(PYTHON) scripts/svf_vectors.py $(SVF_BAD)/wide.svf $(CHECKS_DIR)/bist_svf/vectors.txt > $(CHECKS_DIR)/bist_svf/svf.log 2>&1; then \
+	  echo "check-bist-svf-bad: the wide value passed"; exit 1; \
+	fi
+	@grep -q -F -f $(SVF_BAD)/svf_failure $(CHECKS_DIR)/bist_svf/svf.log || \
+	  { cat $(CHECKS_DIR)/bist_svf/svf.log; echo "check-bist-svf-bad: the SVF failed, but not on the wide value"; exit 1; }
+	@sed 's/^/  /' $(CHECKS_DIR)/bist_svf/map.log $(CHECKS_DIR)/bist_svf/svf.log
+	@echo "check-bist-svf-bad: failed as expected"
 
 # FOUR-STATE RESET
 XRESET_DIR := $(CHECKS_DIR)/xreset
