@@ -37,7 +37,8 @@ check-holdbuf      hold buffers under 10% of cell area  routed DEF of each level
 check-clocks       top trunk taps within 20 ps at SS    routed DEF and SPEF, each corner
 check-flat-timing  no negative setup or hold slack      routed netlists and SPEF of both levels
 check-scan-shift   every chain shifts its length        routed netlists
-check-bist-netlist all 72 macros pass March C-          routed netlists
+check-bist-svf     SVF and BIST tables match the RTL    BIST map, RTL, committed SVF
+check-bist-netlist all 72 macros pass March C-          routed netlists, committed SVF
 check-xreset       no unknown control after reset       synthesized slice netlist
 check-shift-power  shift draws less than BIST           routed DEF and SPEF, sign-off power report
 check-bump-sources feed points match the M9 straps      routed top DEF, committed feed points
@@ -157,12 +158,21 @@ Memory BIST
 -----------
 
 ``scripts/sim/bist_netlist_tb.sv`` runs the top netlist with the eight slices
-and all 72 SRAM models. After reset it waits for the streams to open (the end
-of the SRAM clear), reads IDCODE, writes MBIST_CTRL with every macro selected
-and START set, and polls MBIST_STATUS through the TAP until BUSY is low and
-every DONE bit is high. The run must show BUSY at least once, and all 72 FAIL
-bits must be 0. The bad input is a model of fakeram_256x128 with bit 77 of
-word 0x5A stuck at 0, under which every coefficient macro must fail.
+and all 72 SRAM models, and plays the test sequence that goes to the test
+team (``doc/aec_bist.svf``). Before the run, ``scripts/bist_svf.py --check``
+confirms that the committed SVF is what the BIST map and the RTL give, and
+``scripts/svf_vectors.py`` turns the SVF into one vector a tck cycle. After
+reset the bench waits for the streams to open (the end of the SRAM clear) and
+then applies the vectors, comparing tdo at every masked bit. It passes with no
+mismatch and a BIST run that held the inputs and released them. The sequence
+itself is described in the BIST note, section Test sequence.
+
+The bad input is a model of fakeram_256x64 with bit 13 of word 0x2C stuck at
+1 in u_hist of slice 3 alone. The run must mismatch at MBIST_STATUS bit 42 of
+the status read and nowhere else. ``check-bist-svf-bad`` feeds the generator
+a map with u_hist and u_gram swapped and the converter an SVF whose expected
+value is wider than its scan, and both must stop with the message their case
+names.
 
 Timing, BIST under traffic and a TAP reset during a run are left to the
 testbench on the RTL.

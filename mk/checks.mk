@@ -17,7 +17,8 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
 
 .PHONY: checks checks-bad check-slvt check-slvt-bad check-holdbuf check-holdbuf-bad check-clocks check-clocks-bad \
   check-flat-timing check-flat-timing-bad flat-timing-preview check-scan-shift check-scan-shift-bad \
-  bist-svf check-bist-svf check-bist-svf-bad check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad check-shift-power check-shift-power-bad \
+  bist-svf check-bist-svf check-bist-svf-bad check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad \
+  check-shift-power check-shift-power-bad \
   bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks
 
 checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-svf check-bist-netlist check-xreset \
@@ -192,30 +193,44 @@ check-scan-shift-bad: $(KIT_MODELS)
 	@echo "check-scan-shift-bad: failed as expected"
 
 # MEMORY BIST
+# The netlist plays the committed SVF, converted to one vector a tck cycle
 BIST_DIR := $(CHECKS_DIR)/bist_netlist
 BIST_TOP_NETLIST ?= $(TOP_NETLIST)
 BIST_SLICE_NETLIST ?= $(SLICE_NETLIST)
-BIST_BAD_MODEL := tests/cases/bist_netlist_bad/fakeram_256x128.sv
+BIST_SVF := doc/aec_bist.svf
+BIST_BAD := tests/cases/bist_netlist_bad
 SVF_BAD := tests/cases/bist_svf_bad
-
-check-bist-netlist: $(KIT_MODELS)
-	@$(call simulation_run,$(BIST_DIR)/good,$(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(SRAM_MODELS) \
-	  scripts/sim/bist_netlist_tb.sv,bist_netlist_tb,,BIST NETLIST PASS,^bist:)
-
-# The coefficient macros' model with one stuck bit
-check-bist-netlist-bad: $(KIT_MODELS)
-	@if $(call simulation_run,$(BIST_DIR)/bad,$(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(BIST_BAD_MODEL) \
-	    $(filter-out %/fakeram_256x128.sv,$(SRAM_MODELS)) scripts/sim/bist_netlist_tb.sv,bist_netlist_tb,,BIST NETLIST PASS,^bist:); then \
-	  echo "check-bist-netlist-bad: the faulty macro passed"; exit 1; \
-	fi
-	@grep -q 'FAIL bits 000111111' $(BIST_DIR)/bad/sim.log || { echo "check-bist-netlist-bad: no coefficient macro failed"; exit 1; }
-	@echo "check-bist-netlist-bad: failed as expected"
 
 bist-svf:
 	$(PYTHON) scripts/bist_svf.py
 
 check-bist-svf:
 	@$(PYTHON) scripts/bist_svf.py --check
+
+# Arguments: run folder, SRAM models, plusargs beyond the vectors
+bist_run = ( dir=$(1); mkdir -p $$dir; rm -f $$dir/vectors.txt; \
+  $(PYTHON) scripts/bist_svf.py --check | sed 's/^/  /' && [ $${PIPESTATUS[0]} -eq 0 ] && \
+  $(PYTHON) scripts/svf_vectors.py $(BIST_SVF) $$dir/vectors.txt | sed 's/^/  /' && [ $${PIPESTATUS[0]} -eq 0 ] || \
+    { echo "bist_netlist_tb: FAILED, no vectors from $(BIST_SVF)"; exit 1; }; \
+  printf '%s\n' +vectors=$$dir/vectors.txt $(3) > $$dir/plusargs; \
+  $(call simulation_run,$$dir,$(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(2) scripts/sim/bist_netlist_tb.sv,bist_netlist_tb,$$dir/plusargs,BIST NETLIST PASS,^(bist|svf|fault):) )
+
+check-bist-netlist: $(KIT_MODELS)
+	@$(call bist_run,$(BIST_DIR)/good,$(SRAM_MODELS),)
+
+# One stuck cell in the macro that the case names. The status read must
+# mismatch at that macro's FAIL bit and nowhere else.
+check-bist-netlist-bad: $(KIT_MODELS)
+	@read slice instance < $(BIST_BAD)/fault; \
+	expected=$$($(PYTHON) scripts/bist_svf.py --locate $$slice $$instance) || exit 1; \
+	if $(call bist_run,$(BIST_DIR)/bad,$(BIST_BAD)/fakeram_256x64.sv $(filter-out %/fakeram_256x64.sv,$(SRAM_MODELS)),+fault_macro=dut.u_slice$$slice.$$instance.u_macro); then \
+	  echo "check-bist-netlist-bad: the faulty macro passed"; exit 1; \
+	fi; \
+	log=$(BIST_DIR)/bad/sim.log; \
+	[ "$$(grep -c '^fault: ' $$log)" = 1 ] || { echo "check-bist-netlist-bad: the fault is not in exactly one macro"; exit 1; }; \
+	found=$$(grep '^svf: mismatch' $$log | grep -o 'line [0-9]* bit [0-9]*' | tr '\n' ' ' | sed 's/ $$//'); \
+	[ "$$found" = "$$expected" ] || { echo "check-bist-netlist-bad: mismatches at '$$found', only at '$$expected' expected"; exit 1; }; \
+	echo "check-bist-netlist-bad: failed as expected, only at $$expected (slice $$slice, $$instance)"
 
 # A map with two macros swapped, and an SVF with a value wider than its scan
 check-bist-svf-bad:

@@ -411,7 +411,8 @@ def main():
                  if not Path(path).exists() or Path(path).read_text() != text]
         if arguments.check:
             if stale:
-                raise MapError(f"{' and '.join(stale)} differ from what the map and the RTL give; run make bist-svf")
+                raise MapError(f"{' and '.join(stale)} {'differ' if len(stale) > 1 else 'differs'} from what the map and the RTL "
+                               "give, run make bist-svf")
             print(f"bist_svf: {arguments.svf} and {arguments.doc} are up to date")
         else:
             for path, text in ((arguments.svf, svf), (arguments.doc, doc)):

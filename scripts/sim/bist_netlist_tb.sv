@@ -1,16 +1,9 @@
-// Memory BIST of the top netlist with its eight slices: March C- on all 72 macros, run and read through the TAP.
+// Memory BIST of the top netlist with its eight slices, played from the vectors of the SVF.
 `timescale 1ns / 1ps
 
 module bist_netlist_tb;
 
-  localparam logic [3:0] IR_IDCODE = 4'b0001;
-  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
-  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE = 32'h1AEC_0001;
-  localparam int SLICES = 8;
-  localparam int MACROS = 9;
   localparam int READY_TIMEOUT_CYCLES = 4000;
-  localparam int POLL_LIMIT = 200;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -69,65 +62,42 @@ module bist_netlist_tb;
     .scan_out      ()
   );
 
-  // TAP ACCESS
-  // tms and tdi change at the falling edge of tck, and tdo is read at the
-  // rising edge, as the tester does
-  int error_count = 0;
+  // INPUT HOLD
+  // The core holds both inputs from the accepted START until the SRAM clear ends
+  int core_cycle = 0;
+  int tck_cycle = 0;
+  int hold_start = -1;
+  int hold_end = -1;
+  int hold_start_tck = -1;
+  int hold_end_tck = -1;
+  bit streams_open = 1'b0;
 
-  task automatic tap_step(input logic mode_select, input logic data_in, output logic data_out);
-    @(negedge tck);
-    tms = mode_select;
-    tdi = data_in;
-    @(posedge tck);
-    data_out = tdo;
-  endtask
-
-  task automatic tap_shift(input int length, input logic [127:0] data_in, output logic [127:0] data_out);
-    logic bit_out;
-    data_out = '0;
-    for (int index = 0; index < length; index++) begin
-      tap_step(index == length - 1, data_in[index], bit_out);
-      data_out[index] = bit_out;
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (streams_open && mic_in_ready !== 1'b1 && hold_start < 0) begin
+      hold_start = core_cycle;
+      hold_start_tck = tck_cycle;
     end
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-  endtask
-
-  task automatic scan_instruction(input logic [3:0] instruction);
-    logic bit_out;
-    logic [127:0] captured;
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_shift(4, {124'd0, instruction}, captured);
-    if (captured[3:0] !== 4'b0101) begin
-      error_count++;
-      $error("instruction register captured %b, 0101 expected", captured[3:0]);
+    if (hold_start >= 0 && hold_end < 0 && mic_in_ready === 1'b1 && ref_in_ready === 1'b1) begin
+      hold_end = core_cycle;
+      hold_end_tck = tck_cycle;
     end
-  endtask
+  end
 
-  task automatic scan_data(input int length, input logic [127:0] data_in, output logic [127:0] data_out);
-    logic bit_out;
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_shift(length, data_in, data_out);
-  endtask
-
-  // RUN
-  logic [127:0] captured;
-  logic [80:0] status;
-  int polls = 0;
-  bit busy_seen = 1'b0;
-  int passing = 0;
+  // VECTOR PLAYER
+  // tms, tdi and trst_n change at the falling edge of tck, and tdo is compared
+  // at the rising edge, as the tester does
+  string vector_file;
+  int vectors;
+  int compared = 0;
+  int mismatches = 0;
+  int first_core_cycle;
+  int last_line = 0;
 
   initial begin
     repeat (20) @(posedge core_clk);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    @(negedge tck);
-    trst_n = 1'b1;
 
     // Streams open once the SRAM clear after reset has ended
     fork
@@ -138,50 +108,53 @@ module bist_netlist_tb;
     if (mic_in_ready !== 1'b1 || ref_in_ready !== 1'b1)
       $fatal(1, "the streams did not open within %0d cycles of reset (mic_in_ready %b, ref_in_ready %b)",
              READY_TIMEOUT_CYCLES, mic_in_ready, ref_in_ready);
+    streams_open = 1'b1;
 
-    // Test-Logic-Reset to Run-Test/Idle
-    begin
-      logic bit_out;
-      tap_step(1'b0, 1'b0, bit_out);
-    end
-    scan_instruction(IR_IDCODE);
-    scan_data(32, '0, captured);
-    if (captured[31:0] !== IDCODE)
-      $fatal(1, "IDCODE reads %h, %h expected", captured[31:0], IDCODE);
+    if (!$value$plusargs("vectors=%s", vector_file))
+      $fatal(1, "no +vectors= file given");
+    vectors = $fopen(vector_file, "r");
+    if (vectors == 0)
+      $fatal(1, "cannot open %s", vector_file);
 
-    scan_instruction(IR_MBIST_CTRL);
-    scan_data(10, {118'd0, 1'b1, 9'h1FF}, captured);
+    first_core_cycle = core_cycle;
+    while (!$feof(vectors)) begin
+      int fields;
+      int trst_value, tms_value, tdi_value, tdo_value, care, line, bit_index;
+      fields = $fscanf(vectors, "%d %d %d %d %d %d %d\n", trst_value, tms_value, tdi_value, tdo_value, care, line,
+                       bit_index);
+      if (fields == -1)
+        break;
+      if (fields != 7)
+        $fatal(1, "%s: line %0d of the vectors has %0d fields, 7 expected", vector_file, tck_cycle + 1, fields);
 
-    scan_instruction(IR_MBIST_STATUS);
-    do begin
-      scan_data(81, '0, captured);
-      status = captured[80:0];
-      polls++;
-      if (status[0] === 1'b1)
-        busy_seen = 1'b1;
-    end while (polls < POLL_LIMIT && (status[0] !== 1'b0 || status[8:1] !== 8'hFF));
-
-    if (!busy_seen) begin
-      error_count++;
-      $error("MBIST_STATUS never showed BUSY, so no run was seen");
-    end
-    if (status[0] !== 1'b0 || status[8:1] !== 8'hFF) begin
-      error_count++;
-      $error("BIST did not finish after %0d polls: BUSY %b, DONE %b", polls, status[0], status[8:1]);
-    end
-    for (int slice = 0; slice < SLICES; slice++) begin
-      logic [MACROS-1:0] fail_bits;
-      fail_bits = status[9 + MACROS * slice +: MACROS];
-      foreach (fail_bits[macro])
-        passing += fail_bits[macro] === 1'b0;
-      if (fail_bits !== '0) begin
-        error_count++;
-        $error("slice %0d: FAIL bits %b (bit i is macro position i)", slice, fail_bits);
+      @(negedge tck);
+      trst_n = trst_value[0];
+      tms = tms_value[0];
+      tdi = tdi_value[0];
+      @(posedge tck);
+      tck_cycle++;
+      if (care != 0) begin
+        compared++;
+        if (line != last_line)
+          $display("svf: line %0d compared from TCK cycle %0d", line, tck_cycle);
+        last_line = line;
+        if (tdo !== tdo_value[0]) begin
+          mismatches++;
+          $display("svf: mismatch at line %0d bit %0d: tdo %b, expected %b", line, bit_index, tdo, tdo_value[0]);
+        end
       end
     end
+    $fclose(vectors);
 
-    $display("bist: %0d polls, %0d of %0d macros pass", polls, passing, SLICES * MACROS);
-    if (error_count == 0)
+    if (hold_start >= 0 && hold_end >= 0)
+      $display("bist: inputs held for %0d core_clk cycles, from TCK cycle %0d to %0d", hold_end - hold_start,
+               hold_start_tck, hold_end_tck);
+    else
+      $display("bist: the inputs were never held and released (held at core_clk cycle %0d, released at %0d)",
+               hold_start, hold_end);
+    $display("bist: %0d TCK cycles played in %0d core_clk cycles, %0d bits compared, %0d mismatches", tck_cycle,
+             core_cycle - first_core_cycle, compared, mismatches);
+    if (tck_cycle > 0 && compared > 0 && mismatches == 0 && hold_end >= 0)
       $display("BIST NETLIST PASS");
     else
       $display("BIST NETLIST FAIL");
