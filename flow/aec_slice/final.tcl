@@ -4,26 +4,17 @@ source flow/common/layout.tcl
 source flow/common/scan.tcl
 source flow/common/clock.tcl
 source flow/common/reports.tcl
+source flow/common/route.tcl
 
 set stage_dir $build_dir/final
 file mkdir $stage_dir
 
-# DESIGN
-set ::clock_tree_built 1
-load_stage_scenes $build_dir/route/$design.odb $timing_modes $timing_corners
-set scenes [timing_scenes $timing_modes $timing_corners]
-source $platform_dir/setRC.tcl
-
-# CHECKS
-global_connect
-check_placement -verbose
-check_power_grid -net $power_net
-check_power_grid -net $ground_net
+set scenes [load_routed_stage $build_dir/route/$design.odb]
+check_final_layout
 
 # OUTPUTS
 # Written ahead of extraction, which drops the router's patches
-write_db $stage_dir/$design.odb
-write_def $stage_dir/$design.def
+write_layout $stage_dir
 write_verilog $stage_dir/$design.v
 
 # PARASITICS

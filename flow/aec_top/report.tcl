@@ -5,54 +5,23 @@ source flow/common/scan.tcl
 source flow/common/clock.tcl
 source flow/common/trunk.tcl
 source flow/common/reports.tcl
+source flow/common/route.tcl
 
 set stage_dir $build_dir/final
-
-# DESIGN
-set ::clock_tree_built 1
-load_stage_scenes $stage_dir/$design.odb $timing_modes $timing_corners
-set scenes [timing_scenes $timing_modes $timing_corners]
-source $platform_dir/setRC.tcl
+set scenes [load_routed_stage $stage_dir/$design.odb]
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so every scene reads the same file
 read_spef $stage_dir/$design.spef
 
 # REPORTS
-# Hold buffers are the repair's cells named hold<N>
 report_timing_scenes $stage_dir $scenes
-set cells [logic_cells]
-set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
-set slvt 0
-foreach inst $cells {
-  set area [master_area [$inst getMaster]]
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
-  if {[string match *_SL [[$inst getMaster] getName]]} {
-    incr slvt
-  }
-}
-set areas [area_by_kind]
-set lines {}
-lappend lines [format "cells               %d" [llength $cells]]
-lappend lines [format "cell_area_um2       %.1f" $cell_area]
-lappend lines [format "utilization_pct     %.2f" [expr {100.0 * ($cell_area + [dict get $areas taps] + [dict get $areas blocks]) / [core_area_um2]}]]
-lappend lines [format "hold_buffers        %d" $hold_count]
-lappend lines [format "hold_area_um2       %.1f" $hold_area]
-lappend lines [format "hold_area_pct       %.2f" [expr {100.0 * $hold_area / $cell_area}]]
-lappend lines [format "slvt_share_pct      %.2f" [expr {100.0 * $slvt / [llength $cells]}]]
+set lines [cell_figure_lines]
 foreach scene $scenes {
   lappend lines [format "%-11s setup_wns_ps %.1f  hold_wns_ps %.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   report_clock_skew -scenes $scene > $stage_dir/skew_$scene.rpt
 }
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lappend lines [format "scan_chain_%d        %d" $chain [scan_chain_length "scan_in\[$chain\]"]]
-}
+lappend lines {*}[scan_chain_lines $scan_chains]
 write_report $stage_dir/final.rpt $lines
 report_cell_usage -verbose > $stage_dir/cell_usage.rpt
 

@@ -6,16 +6,11 @@ source flow/common/clock.tcl
 source flow/common/trunk.tcl
 source flow/common/reports.tcl
 source flow/common/eco.tcl
+source flow/common/route.tcl
 
 set stage_dir $build_dir/route
-
-# DESIGN
-set ::clock_tree_built 1
-load_stage_scenes $stage_dir/$design.odb $timing_modes $timing_corners
-set scenes [timing_scenes $timing_modes $timing_corners]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set scenes [load_routed_stage $stage_dir/$design.odb]
+set_routing_rules
 
 # PARASITICS
 # The wires come extracted as sign-off extracts them. The router's own
@@ -134,9 +129,7 @@ puts [format "route: %d flavor swaps on the taps, spread %.1f ps, delay cells %s
 # registers as the mean arrival for the port budgets, and sign-off's came
 # 54 ps later. Hold misses from the west column into the first spine stage
 # show only on extracted wires. The touched nets are routed again.
-set places [instance_places]
-remove_fillers
-global_route -start_incremental
+set places [start_eco]
 if {$lead_cells > 0} {
   foreach net [list [[ord::get_db_block] findNet clk_west] [port_net cfg_clk] [port_net tck]] {
     set loads [branch_loads $net]
@@ -163,18 +156,9 @@ puts "route: $port_cells delay cells in front of early port registers"
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize_around $places
-filler_placement $fill_cells
-global_connect
-foreach net [nets_touched_since $places] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+fill_rows
+unroute_touched $places
 global_route -end_incremental
-detailed_route -output_drc $stage_dir/drc_eco.rpt -bottom_routing_layer $bottom_routing_layer \
-  -top_routing_layer $top_routing_layer -verbose 1
+route_detailed $stage_dir/drc_eco.rpt
 check_antennas -report_file $stage_dir/antenna_eco.rpt
-
-# OUTPUTS
-write_db $stage_dir/$design.odb
-write_def $stage_dir/$design.def
+write_layout $stage_dir

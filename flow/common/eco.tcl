@@ -39,3 +39,20 @@ proc legalize_around {places} {
     $inst setPlacementStatus PLACED
   }
 }
+
+proc start_eco {} {
+  set places [instance_places]
+  remove_fillers
+  global_route -start_incremental
+  return $places
+}
+
+# The touched nets lose their wires, so that the incremental global route and
+# the router lay them again
+proc unroute_touched {places} {
+  foreach net [nets_touched_since $places] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}

@@ -159,8 +159,7 @@ proc logic_cells {} {
 }
 
 # Hold buffers are the repair's cells named hold<N>
-proc report_routed {stage_dir chains scenes clock_scenes} {
-  set block [ord::get_db_block]
+proc cell_figure_lines {} {
   set cell_area 0.0
   set hold_area 0.0
   set hold_count 0
@@ -188,6 +187,19 @@ proc report_routed {stage_dir chains scenes clock_scenes} {
   lappend lines [format "hold_area_pct       %.2f" [expr {100.0 * $hold_area / $cell_area}]]
   lappend lines [format "slvt_cells          %d" $slvt]
   lappend lines [format "slvt_share_pct      %.2f" [expr {100.0 * $slvt / [llength $cells]}]]
+  return $lines
+}
+
+proc scan_chain_lines {chains} {
+  set lines {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend lines [format "scan_chain_%d        %d" $chain [scan_chain_length "scan_in\[$chain\]"]]
+  }
+  return $lines
+}
+
+proc report_routed {stage_dir chains scenes clock_scenes} {
+  set lines [cell_figure_lines]
   foreach scene $clock_scenes {
     set arrivals [register_clock_arrivals $scene]
     set least [tcl::mathfunc::min {*}$arrivals]
@@ -204,9 +216,7 @@ proc report_routed {stage_dir chains scenes clock_scenes} {
     lappend lines [format "%-11s hold_wns_ps       %.1f" $scene [worst_slack -min -scene $scene]]
     lappend lines [format "%-11s hold_tns_ps       %.1f" $scene [total_negative_slack -min -scene $scene]]
   }
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    lappend lines [format "scan_chain_%d        %d" $chain [scan_chain_length "scan_in\[$chain\]"]]
-  }
+  lappend lines {*}[scan_chain_lines $chains]
   write_report $stage_dir/final.rpt $lines
   report_cell_usage -verbose > $stage_dir/cell_usage.rpt
 }
