@@ -61,9 +61,9 @@ abstract-slice: place-slice
 
 SLICE_CTS_INPUTS := build/aec_slice/place/inputs.sha256 $(FLOW_COMMON) \
   $(addprefix flow/aec_slice/,setup.tcl clock.tcl)
-SLICE_ROUTE_INPUTS := build/aec_slice/cts/inputs.sha256 $(FLOW_COMMON) \
+SLICE_ROUTE_INPUTS := build/aec_slice/cts/inputs.sha256 $(FLOW_COMMON) flow/common/route.tcl \
   $(addprefix flow/aec_slice/,setup.tcl route.tcl)
-SLICE_FINAL_INPUTS := build/aec_slice/route/inputs.sha256 $(FLOW_COMMON) flow/common/stream.py \
+SLICE_FINAL_INPUTS := build/aec_slice/route/inputs.sha256 $(FLOW_COMMON) flow/common/route.tcl flow/common/stream.py \
   $(addprefix flow/aec_slice/,setup.tcl final.tcl)
 SLICE_VIEWS_INPUTS := build/aec_slice/final/inputs.sha256 $(FLOW_COMMON) \
   $(addprefix flow/aec_slice/,setup.tcl abstract.tcl)
@@ -90,10 +90,11 @@ TOP_PLACE_INPUTS := build/aec_top/floorplan/inputs.sha256 $(FLOW_COMMON) \
   $(addprefix flow/aec_top/,setup.tcl place.tcl)
 TOP_CTS_INPUTS := build/aec_top/place/inputs.sha256 $(FLOW_COMMON) flow/common/trunk.tcl \
   $(addprefix flow/aec_top/,setup.tcl clock.tcl)
-TOP_ROUTE_INPUTS := build/aec_top/cts/inputs.sha256 $(FLOW_COMMON) flow/common/eco.tcl flow/common/trunk.tcl \
+TOP_ROUTE_INPUTS := build/aec_top/cts/inputs.sha256 $(FLOW_COMMON) flow/common/eco.tcl flow/common/route.tcl \
+  flow/common/trunk.tcl \
   $(addprefix flow/aec_top/,setup.tcl route.tcl extract.tcl route_eco.tcl)
 TOP_FINAL_INPUTS := build/aec_top/route/inputs.sha256 build/aec_slice/final/inputs.sha256 $(FLOW_COMMON) \
-  flow/common/trunk.tcl flow/common/stream.py flow/common/unique_cells.py \
+  flow/common/route.tcl flow/common/trunk.tcl flow/common/stream.py flow/common/unique_cells.py \
   $(addprefix flow/aec_top/,setup.tcl final.tcl extract.tcl report.tcl)
 
 floorplan-top: synth-top views-slice
