@@ -1,5 +1,3 @@
-# Bazaruto-AEC build and checks
-
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export ROOT := $(CURDIR)

@@ -1,6 +1,4 @@
 # PROJECT CHECKS
-# The layout tool, the simulator and the form of the layout tool's warnings
-# come from tools/checks.mk.
 
 CHECKS_DIR := build/checks
 SLICE_STAGE ?= final

@@ -1,11 +1,3 @@
-# The registers from which the top's port budgets count, as the top's own
-# timing picks them: the top routed and extracted, the slices as hard blocks
-# (their timing views), one mode at one corner. Flat timing across the
-# hierarchy reuses these pins, since there the slices' registers would join
-# the mean clock arrival, which the chip's budgets do not count.
-#
-# Writes one line a clock, "CLOCK PIN", to PORT_REFERENCE_OUT and exits 1 if
-# any clock of the mode has no reference pin.
 source flow/common/libraries.tcl
 source flow/aec_top/setup.tcl
 
@@ -23,12 +15,18 @@ foreach file [list $db_file $spef_file] {
   }
 }
 
+# LAYOUT AND TIMING
+# The top routed and extracted, with the slices as hard blocks (their timing views)
 set ::clock_tree_built 1
 load_stage $db_file $corner
 read_sdc [file dirname $sdc_file]/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef_file
 
+# REFERENCE PINS
+# The registers from which the top's port budgets count. Flat timing reuses
+# these pins, because there the slices' registers would join the mean clock
+# arrival, which the top's budgets do not count.
 set handle [open $out w]
 set missing 0
 foreach clock {core_clk cfg_clk tck} {

@@ -1,11 +1,12 @@
 import pya
 
+layout = pya.Layout()
+layout.read(gds_file)
+
 # The kit's cells come twice into a top that takes a block's GDS, once from
 # the kit and once inside the block, and the reader renames the second copy
 # NAME$1. Every instance of a copy is pointed back at the kit's cell, and the
 # copy is deleted.
-layout = pya.Layout()
-layout.read(gds_file)
 copies = 0
 for cell in list(layout.each_cell()):
     name, _, suffix = cell.name.partition("$")
