@@ -77,8 +77,8 @@ Open:
   resets to BYPASS although it has an IDCODE register (S8, as planned), the
   frame latency leaves 2.7% of margin, the fakeram macros have no layout and
   typical-only timing views, mutant survivors that change nothing at any
-  port remain, and the four SRAM wrappers, the RTL's reset-armed assertions
-  and the two levels' route scripts repeat each other nearly line for line
+  port remain, and the four SRAM wrappers and the RTL's reset-armed
+  assertions repeat each other nearly line for line
 
 ## RTL freeze
 
