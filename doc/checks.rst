@@ -139,19 +139,35 @@ Scan shift
 (SDFH has only QN, so every flop inverts), through lockup latches, buffers and
 inverters, and at the top through ``scan_in[i]`` to ``scan_out[i]`` of each
 slice. It gives each chain's length and whether it inverts. A chain that
-stops, forks or loops fails here.
+stops, forks or loops fails here. The traced chains are then compared with the
+committed chain file (``doc/scan_chains.txt``) element by element, and a
+chain whose order, length, clock or inversion differs from the file fails.
 
 The bench (``scripts/sim/scan_shift_*_tb.sv``) holds ``scan_en`` and
 ``test_mode`` high and runs every clock in phase at 10 ns, as the tester does.
 It drives 256 pseudo-random bits into each chain and compares ``scan_out``
-after exactly the traced length, corrected for the inversion. The output is
+after exactly the length that the chain file gives, corrected for the
+inversion that it gives. The output is
 read just after the falling edge, when the lockup latch at the chain end is
 open. A wrong or unknown bit fails. The TAP's asynchronously reset flops are
 outside the chains and stay in reset. The bad input is the slice netlist with
 the scan enable of the 100th flop of chain 2 tied low.
 
+A second bad input is the chain file with flops 100 and 101 of the slice's
+chain 2 swapped (``make check-scan-order-bad``). Its lengths are right, so the
+shift alone would pass, and it must fail on the comparison.
+
 Capture, timing and chain balance are not checked here. Balance is the
 floorplan check's.
+
+Chain file
+----------
+
+``make check-scan-chain-file`` writes the chain file and the chain tables of
+the scan description again from the routed netlists in ``build/`` and fails
+when either differs from the committed one. ``make scan-chain-file`` writes
+both in place. The bad input is the same swapped file as above
+(``make check-scan-chain-file-bad``).
 
 Memory BIST
 -----------

@@ -8,9 +8,9 @@ and then through the same chain of all eight slices. The flops are swapped for
 scan flops after the floorplan and stitched by location after a first global
 placement, so the order of a chain follows the layout, not the RTL.
 
-The figures below come from the routed designs of run 08, which run 09
-signed off: ``build/aec_top/final/aec_top.def`` and
-``build/aec_slice/final/aec_slice.def``.
+The chains are listed element by element in ``doc/scan_chains.txt``, which
+is generated from the routed netlists of both levels, and every table below
+that lists chains is generated from that file (section Chain file).
 
 Chains
 ------
@@ -19,47 +19,38 @@ Top chain i enters at ``scan_in[i]``, runs through top segment i, then through
 chain i of slices 0, 1, 2, 3, 7, 6, 5 and 4, and leaves at ``scan_out[i]``.
 The upper row is crossed from west to east and the lower row from east to
 west, so every chain starts and ends at the west edge, where the scan pins
-are.
+are. All eight slices are the same hardened block, so slice chain i has the
+same length and order in each of them.
 
-.. list-table:: Chain lengths in flops
-   :header-rows: 1
+.. generated chains begins
 
-   * - chain
-     - top segment
-     - slice chain
-     - whole chain
-     - lockup latches
-   * - 0
-     - 1,677
-     - 2,099
-     - 18,469
-     - 11
-   * - 1
-     - 1,678
-     - 2,099
-     - 18,470
-     - 11
-   * - 2
-     - 1,678
-     - 2,099
-     - 18,470
-     - 11
-   * - 3
-     - 1,679
-     - 2,100
-     - 18,479
-     - 11
+===== ========== =========== ========= =========== =========== ======= ============
+chain in         out         top flops slice flops whole chain latches out inverted
+===== ========== =========== ========= =========== =========== ======= ============
+0     scan_in[0] scan_out[0] 1,677     2,099       18,469      11      yes
+1     scan_in[1] scan_out[1] 1,678     2,099       18,470      11      no
+2     scan_in[2] scan_out[2] 1,678     2,099       18,470      11      no
+3     scan_in[3] scan_out[3] 1,679     2,100       18,479      11      yes
+===== ========== =========== ========= =========== =========== ======= ============
 
-* The top has 6,712 scan flops, a mean segment of 1,678 flops and a largest
-  deviation of 0.06%. A slice has 8,397 scan flops, a mean chain of 2,099.25
-  and a largest deviation of 0.04%. Both are well inside the specification's
-  5% of the level's mean.
-* A whole chain is the top segment plus eight slice chains, so one load takes
-  18,479 shift cycles, or 185 us at 100 MHz. The design holds 73,888 scan
-  flops in all.
-* The counts are those of the layout reports, of the floorplan check and of
-  the scan shift check, which walk each chain from its scan input and pass
-  through any buffer or inverter that repair put into it.
+.. generated chains ends
+
+A whole chain is the top segment plus eight slice chains, and the lengths
+count flops only. The latches count those of the top segment and of the eight
+slices. One load takes as many shift cycles as the longest whole chain.
+
+.. generated balance begins
+
+========= ========== ========== =================
+level     scan flops mean chain largest deviation
+========= ========== ========== =================
+aec_slice 8,397      2,099.25   0.04%
+aec_top   6,712      1,678.00   0.06%
+========= ========== ========== =================
+
+.. generated balance ends
+
+The specification's limit is 5% of the level's mean.
 
 Order inside a level
 ~~~~~~~~~~~~~~~~~~~~
@@ -73,14 +64,18 @@ At the top each clock domain is cut into four runs of equal count along the
 same kind of serpentine. Segment i takes run i of tck, then of cfg_clk, then of
 core_clk, and then enters slice 0:
 
-============ ====== ======== ========
-segment      tck    cfg_clk  core_clk
-============ ====== ======== ========
-0            45     44       1,588
-1            46     44       1,588
-2            46     44       1,588
-3            46     45       1,588
-============ ====== ======== ========
+.. generated domains begins
+
+======= === ======= ======== ======================
+segment tck cfg_clk core_clk order
+======= === ======= ======== ======================
+0       45  44      1,588    tck, cfg_clk, core_clk
+1       46  44      1,588    tck, cfg_clk, core_clk
+2       46  44      1,588    tck, cfg_clk, core_clk
+3       46  45      1,588    tck, cfg_clk, core_clk
+======= === ======= ======== ======================
+
+.. generated domains ends
 
 The core_clk run of each segment is laid again after the clock tree, from its
 latest branch to its earliest, so that every hop hands its bit to a register
@@ -89,27 +84,47 @@ clocked no later.
 Lockup latches
 ~~~~~~~~~~~~~~
 
-Every lockup latch is a DLLx1_ASAP7_75t_R (repair may size it up), which is transparent while its
-clock is low. It sits on the clock of the flop before it, so the bit launched
-at a rising edge moves on only at the falling edge, and the next flop keeps
-half a period of hold margin against the skew between the two trees.
+Every lockup latch is a DLL cell of the library (DLLx1, which repair may size
+up), which is transparent while its clock is low. It sits on the clock of the
+flop before it, so the bit launched at a rising edge moves on only at the
+falling edge, and the next flop keeps half a period of hold margin against
+the skew between the two trees. A latch adds no shift cycle.
 
-=================================== ========== ============================ =========================
-place                               per chain  instance                     clock
-=================================== ========== ============================ =========================
-top, from tck to cfg_clk            1          ``scan_lockup_<i>_1``        tck
-top, from cfg_clk to core_clk       1          ``scan_lockup_<i>_2``        cfg_clk
-top, end of the segment             1          ``scan_lockup_<i>_slices``   leaf clock of the flop
-                                                                            before it
-end of each slice chain             8          ``scan_lockup_<i>``          the slice's core_clk
-=================================== ========== ============================ =========================
+A top segment has three latches: ``scan_lockup_<i>_1`` from tck to cfg_clk,
+``scan_lockup_<i>_2`` from cfg_clk to core_clk, and ``scan_lockup_<i>_slices``
+at its end, on the leaf clock of the flop before it. Each slice chain ends on
+``scan_lockup_<i>``. Each top segment ends on the west column's early clock
+branch, while slice 0's first flop is on a late tap, so the segment's last
+latch hands the bit on half a period later. Without it the shift mode missed
+hold by 137.5 ps at FF there (review finding S9). The latch joins the leaf
+clock net of the flop that launches into it once the clock tree stands, and
+sits next to that flop. The clock column below is the clock port that the
+latch's clock pin is traced back to, through the tree and its gates.
 
-The top has 12 latches and each slice 4, which makes 44. Each top segment
-ends on the west column's early clock branch, while slice 0's first flop is
-on a late tap, so the segment's last latch hands the bit on half a period
-later. Without it the shift mode missed hold by 137.5 ps at FF there (review
-finding S9). The latch joins the leaf clock net of the flop that launches
-into it once the clock tree stands, and sits next to that flop.
+.. generated latches begins
+
+========= ===== ======= ======================== ======== ===============
+level     chain element instance                 clock    hands on to
+========= ===== ======= ======================== ======== ===============
+aec_slice 0     2100    ``scan_lockup_0``        core_clk ``scan_out[0]``
+aec_slice 1     2100    ``scan_lockup_1``        core_clk ``scan_out[1]``
+aec_slice 2     2100    ``scan_lockup_2``        core_clk ``scan_out[2]``
+aec_slice 3     2101    ``scan_lockup_3``        core_clk ``scan_out[3]``
+aec_top   0     46      ``scan_lockup_0_1``      tck      a cfg_clk flop
+aec_top   0     91      ``scan_lockup_0_2``      cfg_clk  a core_clk flop
+aec_top   0     1680    ``scan_lockup_0_slices`` core_clk ``u_slice0``
+aec_top   1     47      ``scan_lockup_1_1``      tck      a cfg_clk flop
+aec_top   1     92      ``scan_lockup_1_2``      cfg_clk  a core_clk flop
+aec_top   1     1681    ``scan_lockup_1_slices`` core_clk ``u_slice0``
+aec_top   2     47      ``scan_lockup_2_1``      tck      a cfg_clk flop
+aec_top   2     92      ``scan_lockup_2_2``      cfg_clk  a core_clk flop
+aec_top   2     1681    ``scan_lockup_2_slices`` core_clk ``u_slice0``
+aec_top   3     47      ``scan_lockup_3_1``      tck      a cfg_clk flop
+aec_top   3     93      ``scan_lockup_3_2``      cfg_clk  a core_clk flop
+aec_top   3     1682    ``scan_lockup_3_slices`` core_clk ``u_slice0``
+========= ===== ======= ======================== ======== ===============
+
+.. generated latches ends
 
 What is not scanned
 -------------------
@@ -174,21 +189,19 @@ Shifting
    clock (its test enable is scan_en), and every SRAM chip enable is held low,
    so that shifting never writes an array.
 #. Pulse core_clk, cfg_clk and tck together at 10 ns. Each pulse moves all
-   four chains by one flop. A load takes 18,417 pulses, and the three shorter
-   chains take don't-care bits at their start to fill the difference.
+   four chains by one flop. A load takes as many pulses as the longest whole
+   chain, and the shorter chains take don't-care bits at their start to fill
+   the difference.
 #. Set scan_en to 0 and apply the capture pulses in the capture mode, then
    set scan_en to 1 and unload while the next pattern loads.
 
 Points to note:
 
 * Each SDFH cell passes its state on from its inverted output (QN), so a bit
-  is inverted at every flop. Flop k of a chain, counted from ``scan_in`` and
-  starting at 1, holds the bit shifted in inverted k - 1 times. The
-  inverters that repair put into a chain add up to an even number in every
-  chain of both DEFs, and the latches do not invert, so a chain of odd length
-  returns its input inverted at ``scan_out``. In the routed design chains 0
-  and 3 return their input inverted and chains 1 and 2 do not (scan shift
-  check, run 09).
+  is inverted at every flop, and repair may have put inverters into a chain.
+  The chain file gives for every element whether the bit at its input is the
+  complement of the bit shifted in at ``scan_in``, and the chain table gives
+  the same for ``scan_out``. The latches do not invert.
 * scan_in and scan_out have 4 ns outside the block, counted from the mean
   clock arrival at the registers (tck's for scan_in, whose chains start with
   the TAP's registers, and core_clk's for scan_out), which lags the clock pins by the insertion
@@ -199,6 +212,47 @@ Points to note:
 * In capture the SRAMs work as in function and have no bypass, so their read
   data is unknown to a pattern that has not written them. Pattern generation
   must mask it.
+
+Chain file
+----------
+
+``doc/scan_chains.txt`` lists every element of every chain in shift order,
+one line each, with the slice's chains first and the top's after them. It is
+generated by ``scripts/scan_chains.py`` from the routed netlists
+(``make scan-chain-file``), which also writes the tables of this description,
+and must not be edited by hand. Lines that start with ``#`` are comments, and
+the fields of a line are separated by blanks:
+
+========= ==============================================================
+field     content
+========= ==============================================================
+level     ``aec_slice`` or ``aec_top``
+chain     chain number, 0 to 3
+element   position in the chain at its level, 0 for the scan input
+kind      ``port``, ``flop``, ``latch`` or ``block``
+instance  instance name in the netlist, or the port for a ``port`` line
+cell      library cell, the block's module for a ``block`` line, else ``-``
+pin       the pin the chain enters by (SI, D, or the block's ``scan_in``)
+clock     clock port that reaches the element, else ``-``
+inverted  1 when the bit at the element's input is the complement of the
+          bit at the level's ``scan_in``
+========= ==============================================================
+
+A ``block`` line at the top stands for the whole slice chain of its level
+and number, so top flop k of a chain in the shift order is found by counting
+flops and expanding each block line with the slice's chain. Instance names
+are those of the flat netlist of each level, and a slice's element is reached
+at the top through the slice's instance (``u_slice3``). The inversion of an
+element behind a slice is the block line's inversion combined with the
+element's own inversion in the slice.
+
+The scan shift check compares the chains that it traces in the netlist it
+simulates with this file, element by element and with the lengths, and takes
+the lengths and inversions that the simulation expects from the file. A
+second check (``make check-scan-chain-file``) regenerates the file and the
+tables from the current build and fails when either differs from what is
+committed. The layout of both levels will change again before the release, so
+the file is to be regenerated and committed after the final build.
 
 State of the checks
 -------------------

@@ -18,13 +18,15 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
 .PHONY: checks checks-bad check-slvt check-slvt-bad check-holdbuf check-holdbuf-bad check-clocks check-clocks-bad \
   check-flat-timing check-flat-timing-bad flat-timing-preview check-scan-shift check-scan-shift-bad \
   check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad check-shift-power check-shift-power-bad \
-  bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks
+  bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks \
+  scan-chain-file check-scan-chain-file check-scan-chain-file-bad check-scan-order-bad
 
 checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-netlist check-xreset \
-  check-shift-power check-bump-sources check-ir-top
+  check-shift-power check-bump-sources check-ir-top check-scan-chain-file
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
-  check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad
+  check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
+  check-scan-chain-file-bad check-scan-order-bad
 
 $(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
 $(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))
@@ -167,17 +169,22 @@ SCAN_DIR := $(CHECKS_DIR)/scan_shift
 SCAN_SLICE_NETLIST ?= $(SLICE_NETLIST)
 SCAN_TOP_NETLIST ?= $(TOP_NETLIST)
 
-# Arguments: run folder, level, bench, netlists
+# The committed chain file must list every chain of the netlist in its order.
+# The lengths and inversions that the bench expects are read from that file.
+SCAN_CHAIN_FILE := doc/scan_chains.txt
+
+# Arguments: run folder, level, bench, netlists, chain file
 scan_shift_run = ( dir=$(1); mkdir -p $$dir; rm -f $$dir/chains.*; \
-  $(PYTHON) scripts/scan_chains.py --top $(2) --plusargs $$dir/chains.args --json $$dir/chains.json $(4) \
-    > $$dir/chains.log 2>&1; status=$$?; sed 's/^/  /' $$dir/chains.log; \
-  [ $$status -eq 0 ] || { echo "$(3): FAILED, the chains of $(4) cannot be traced"; exit 1; }; \
+  $(PYTHON) scripts/scan_chains.py --top $(2) --chain-file $(5) --plusargs $$dir/chains.args \
+    --json $$dir/chains.json $(4) > $$dir/chains.log 2>&1; status=$$?; sed 's/^/  /' $$dir/chains.log; \
+  [ $$status -eq 0 ] || { echo "$(3): FAILED, the chains of $(4) do not match $(5)"; exit 1; }; \
   $(call simulation_run,$$dir,$(4) $(SRAM_MODELS) scripts/sim/scan_shift_checker.sv scripts/sim/$(3).sv,$(3),$$dir/chains.args,SCAN SHIFT PASS,^chain [0-9]+: length) )
 
 check-scan-shift: $(KIT_MODELS)
 	@status=0; \
-	$(call scan_shift_run,$(SCAN_DIR)/aec_slice,aec_slice,scan_shift_slice_tb,$(SCAN_SLICE_NETLIST)) || status=1; \
-	$(call scan_shift_run,$(SCAN_DIR)/aec_top,aec_top,scan_shift_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)) \
+	$(call scan_shift_run,$(SCAN_DIR)/aec_slice,aec_slice,scan_shift_slice_tb,$(SCAN_SLICE_NETLIST),$(SCAN_CHAIN_FILE)) \
+	  || status=1; \
+	$(call scan_shift_run,$(SCAN_DIR)/aec_top,aec_top,scan_shift_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$(SCAN_CHAIN_FILE)) \
 	  || status=1; \
 	exit $$status
 
@@ -185,11 +192,68 @@ check-scan-shift-bad: $(KIT_MODELS)
 	@mkdir -p $(SCAN_DIR)/bad
 	@$(PYTHON) scripts/plant_fault.py --top aec_slice --fault tests/cases/scan_shift_bad/fault $(SCAN_SLICE_NETLIST) \
 	  $(SCAN_DIR)/bad/aec_slice.v
-	@if $(call scan_shift_run,$(SCAN_DIR)/bad,aec_slice,scan_shift_slice_tb,$(SCAN_DIR)/bad/aec_slice.v); then \
+	@if $(call scan_shift_run,$(SCAN_DIR)/bad,aec_slice,scan_shift_slice_tb,$(SCAN_DIR)/bad/aec_slice.v,$(SCAN_CHAIN_FILE)); then \
 	  echo "check-scan-shift-bad: the bad netlist passed"; exit 1; \
 	fi
 	@grep -q 'did not leave after' $(SCAN_DIR)/bad/sim.log || { echo "check-scan-shift-bad: no chain failed to shift"; exit 1; }
 	@echo "check-scan-shift-bad: failed as expected"
+
+# SCAN CHAIN FILE
+# Generated from the routed netlists of both levels with the tables of the
+# scan description, and committed. The check fails when either differs from
+# what the current build gives.
+SCAN_CHAIN_NETLISTS = $(TOP_NETLIST) $(SLICE_NETLIST)
+SCAN_DOC := doc/scan.rst
+SCAN_CHAINS_BAD := tests/cases/scan_chains_bad
+
+# Arguments: folder for the chain file and the description
+scan_chain_files = $(PYTHON) scripts/scan_chains.py --top aec_top --write $(1)/scan_chains.txt $(SCAN_CHAIN_NETLISTS) \
+  && $(PYTHON) scripts/scan_tables.py --chain-file $(1)/scan_chains.txt --document $(SCAN_DOC) --out $(1)/scan.rst
+
+# Arguments: chain file to judge, log
+scan_chain_file_check = ( dir=$(CHECKS_DIR)/scan_chains; mkdir -p $$dir/fresh; \
+  { $(call scan_chain_files,$$dir/fresh); } > $(2) 2>&1 || { cat $(2); echo "check-scan-chain-file: FAILED, no chain file"; exit 1; }; \
+  status=0; \
+  if ! cmp -s $$dir/fresh/scan_chains.txt $(1); then \
+    echo "FAIL chain file: $(1) differs from the chains of $(SCAN_CHAIN_NETLISTS)" | tee -a $(2); \
+    diff $(1) $$dir/fresh/scan_chains.txt | head -6 | sed 's/^/  /'; status=1; \
+  fi; \
+  if ! cmp -s $$dir/fresh/scan.rst $(SCAN_DOC); then \
+    echo "FAIL scan tables: the tables of $(SCAN_DOC) differ from the chains" | tee -a $(2); \
+    diff $(SCAN_DOC) $$dir/fresh/scan.rst | head -6 | sed 's/^/  /'; status=1; \
+  fi; \
+  [ $$status -eq 0 ] && echo "check-scan-chain-file: $(1) and the tables of $(SCAN_DOC) match the netlists" )
+
+scan-chain-file:
+	@mkdir -p $(CHECKS_DIR)/scan_chains/fresh
+	$(call scan_chain_files,$(CHECKS_DIR)/scan_chains/fresh)
+	cp $(CHECKS_DIR)/scan_chains/fresh/scan_chains.txt $(SCAN_CHAIN_FILE)
+	cp $(CHECKS_DIR)/scan_chains/fresh/scan.rst $(SCAN_DOC)
+
+check-scan-chain-file:
+	@$(call scan_chain_file_check,$(SCAN_CHAIN_FILE),$(CHECKS_DIR)/scan_chains/check.log)
+
+# The committed file with two neighbouring flops of slice chain 2 swapped
+$(CHECKS_DIR)/scan_chains/bad.txt: $(SCAN_CHAIN_FILE) $(SCAN_CHAINS_BAD)/swap.awk
+	@mkdir -p $(dir $@)
+	awk -f $(SCAN_CHAINS_BAD)/swap.awk $(SCAN_CHAIN_FILE) > $@
+
+check-scan-chain-file-bad: $(CHECKS_DIR)/scan_chains/bad.txt
+	@if $(call scan_chain_file_check,$<,$(CHECKS_DIR)/scan_chains/bad.log); then \
+	  echo "check-scan-chain-file-bad: the swapped file passed"; exit 1; \
+	fi
+	@grep -q '^FAIL chain file: ' $(CHECKS_DIR)/scan_chains/bad.log || { echo "check-scan-chain-file-bad: no difference found"; exit 1; }
+	@echo "check-scan-chain-file-bad: failed as expected"
+
+# The shift itself passes, since the swap keeps every length, so the order
+# must be caught against the netlist
+check-scan-order-bad: $(KIT_MODELS) $(CHECKS_DIR)/scan_chains/bad.txt
+	@if $(call scan_shift_run,$(SCAN_DIR)/order_bad,aec_slice,scan_shift_slice_tb,$(SCAN_SLICE_NETLIST),$(CHECKS_DIR)/scan_chains/bad.txt); then \
+	  echo "check-scan-order-bad: the swapped file passed"; exit 1; \
+	fi
+	@grep -q '^FAIL chain 2: aec_slice element 100 ' $(SCAN_DIR)/order_bad/chains.log || \
+	  { echo "check-scan-order-bad: chain 2 did not fail at its element 100"; exit 1; }
+	@echo "check-scan-order-bad: failed as expected"
 
 # MEMORY BIST
 BIST_DIR := $(CHECKS_DIR)/bist_netlist
