@@ -29,20 +29,22 @@ sign-off needs. ``SLICE_STAGE`` and ``TOP_STAGE`` name another stage folder
 name (``SCAN_TOP_NETLIST``, ``BIST_TOP_NETLIST`` and so on). A figure taken
 before routing uses wires estimated from placement and is an estimate.
 
-================== ==================================== ==========================================
-target             limit                                inputs at sign-off
-================== ==================================== ==========================================
-check-slvt         at most 25% SLVT cells               routed DEF of each level
-check-holdbuf      hold buffers under 10% of cell area  routed DEF of each level
-check-clocks       top trunk taps within 20 ps at SS    routed DEF and SPEF, each corner
-check-flat-timing  no negative setup or hold slack      routed netlists and SPEF of both levels
-check-scan-shift   every chain shifts its length        routed netlists
-check-bist-netlist all 72 macros pass March C-          routed netlists
-check-xreset       no unknown control after reset       synthesized slice netlist
-check-shift-power  shift draws less than BIST           routed DEF and SPEF, sign-off power report
-check-bump-sources feed points match the M9 straps      routed top DEF, committed feed points
-check-ir-top       top drop within 1.6%, slices spread  routed top DEF, sign-off power reports
-================== ==================================== ==========================================
+===================== ==================================== ==========================================
+target                limit                                inputs at sign-off
+===================== ==================================== ==========================================
+check-slvt            at most 25% SLVT cells               routed DEF of each level
+check-holdbuf         hold buffers under 10% of cell area  routed DEF of each level
+check-clocks          top trunk taps within 20 ps at SS    routed DEF and SPEF, each corner
+check-flat-timing     no negative setup or hold slack      routed netlists and SPEF of both levels
+check-scan-shift      every chain shifts its length        routed netlists
+check-bist-netlist    all 72 macros pass March C-          routed netlists
+check-xreset          no unknown control after reset       synthesized slice netlist
+check-shift-power     shift draws less than BIST           routed DEF and SPEF, sign-off power report
+check-bump-sources    feed points match the M9 straps      routed top DEF, committed feed points
+check-ir-top          top drop within 1.6%, slices spread  routed top DEF, sign-off power reports
+check-scan-chain-file chain file and scan tables current   routed netlists, committed chain file
+check-pin-order       pin order and its note current       routed top DEF, committed pin order
+===================== ==================================== ==========================================
 
 The simulations run in four states from an unknown start, with the kit's
 cell models and the project's SRAM models (``tb/models``). The kit ships its
@@ -257,6 +259,20 @@ routed DEF's M9 straps into ``signoff/aec_top.power.toml``, which the top's
 configuration includes. ``check-bump-sources`` writes them again and fails
 when the committed file differs, so a new floorplan cannot leave stale feed
 points. The bad input is the committed file with one point moved.
+
+Pin order
+---------
+
+``scripts/pin_order.py`` writes every signal pin of the routed top into
+``doc/pin_order.csv`` (edge, layer, centre and index along its edge) and the
+pin order note from the same rows (``make pin-order``). The top's floorplan
+check (``make check-floorplan-top``) compares the placed pins with the
+committed file and fails on a pin that is missing, extra, or on another edge,
+layer, index or place than the file gives, by more than 0.6 nm.
+``make check-pin-order`` writes both files again from the routed DEF and fails
+when either differs from what is committed. The bad input of both is the
+committed file with ``mic_in_data[5]`` moved 10 um east
+(``make check-floorplan-top-bad`` and ``make check-pin-order-bad``).
 
 Results
 -------

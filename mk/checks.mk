@@ -22,11 +22,11 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
   scan-chain-file check-scan-chain-file check-scan-chain-file-bad check-scan-order-bad
 
 checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-netlist check-xreset \
-  check-shift-power check-bump-sources check-ir-top check-scan-chain-file
+  check-shift-power check-bump-sources check-ir-top check-scan-chain-file check-pin-order
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
   check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
-  check-scan-chain-file-bad check-scan-order-bad
+  check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad
 
 $(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
 $(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))

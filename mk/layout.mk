@@ -2,9 +2,13 @@
 
 OPENROAD_BATCH := openroad -no_init -no_splash -exit
 FLOORPLAN_BAD := tests/cases/floorplan_bad
+PIN_ORDER_CSV := doc/pin_order.csv
+PIN_ORDER_DOC := doc/pin_order.rst
+PIN_ORDER_DIR := build/checks/pin_order
+PIN_ORDER_BAD := tests/cases/pin_order_bad
 
 .PHONY: pictures picture-slice picture-slice-routed picture-top picture-top-routed check-floorplan \
-  check-floorplan-top check-floorplan-bad
+  check-floorplan-top check-floorplan-bad check-floorplan-top-bad pin-order check-pin-order check-pin-order-bad
 
 # GDS
 # KLayout streams the final DEF with the kit's cell layouts, keeping every
@@ -54,8 +58,60 @@ check-floorplan: place-slice
 	  status=$$?; grep -E '^(PASS|FAIL|NOTE|check)' build/aec_slice/check_floorplan.log; exit $$status
 
 check-floorplan-top: place-top
-	@LEVEL=aec_top $(OPENROAD_BATCH) scripts/check_floorplan.tcl > build/aec_top/check_floorplan.log 2>&1; \
+	@LEVEL=aec_top PIN_ORDER=$(PIN_ORDER_CSV) $(OPENROAD_BATCH) scripts/check_floorplan.tcl \
+	  > build/aec_top/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|NOTE|check)' build/aec_top/check_floorplan.log; exit $$status
+
+# The committed pin order with one pin moved 10 um east
+$(PIN_ORDER_DIR)/moved.csv: $(PIN_ORDER_CSV) $(PIN_ORDER_BAD)/move.awk
+	@mkdir -p $(dir $@)
+	awk -f $(PIN_ORDER_BAD)/move.awk $(PIN_ORDER_CSV) > $@
+
+check-floorplan-top-bad: place-top $(PIN_ORDER_DIR)/moved.csv
+	@if LEVEL=aec_top PIN_ORDER=$(PIN_ORDER_DIR)/moved.csv $(OPENROAD_BATCH) scripts/check_floorplan.tcl \
+	    > build/aec_top/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-top-bad: the moved pin passed"; exit 1; \
+	fi
+	@grep -E '^FAIL pin_order: ' build/aec_top/check_floorplan_bad.log
+	@grep -q '^FAIL pin_order: mic_in_data\[5\] ' build/aec_top/check_floorplan_bad.log || \
+	  { echo "check-floorplan-top-bad: no failure of the moved pin"; exit 1; }
+	@echo "check-floorplan-top-bad: failed as expected on pin_order"
+
+# PIN ORDER
+# The pin order and its note are generated from the routed top and committed.
+# The check fails when either differs from what the current build gives.
+pin_order_files = $(PYTHON) scripts/pin_order.py --def build/aec_top/final/aec_top.def --csv $(1)/pin_order.csv \
+  --rst $(1)/pin_order.rst --name $(PIN_ORDER_CSV)
+
+# Arguments: pin order to judge, log
+pin_order_check = ( dir=$(PIN_ORDER_DIR)/fresh; mkdir -p $$dir; \
+  $(call pin_order_files,$$dir) > $(2) 2>&1 || { cat $(2); echo "check-pin-order: FAILED, no pin order"; exit 1; }; \
+  status=0; \
+  if ! cmp -s $$dir/pin_order.csv $(1); then \
+    echo "FAIL pin order: $(1) differs from the pins of the routed top" | tee -a $(2); \
+    diff $(1) $$dir/pin_order.csv | head -6 | sed 's/^/  /'; status=1; \
+  fi; \
+  if ! cmp -s $$dir/pin_order.rst $(PIN_ORDER_DOC); then \
+    echo "FAIL pin note: $(PIN_ORDER_DOC) differs from the pins of the routed top" | tee -a $(2); \
+    diff $(PIN_ORDER_DOC) $$dir/pin_order.rst | head -6 | sed 's/^/  /'; status=1; \
+  fi; \
+  [ $$status -eq 0 ] && echo "check-pin-order: $(1) and $(PIN_ORDER_DOC) match the routed top" )
+
+pin-order:
+	@mkdir -p $(PIN_ORDER_DIR)/fresh
+	$(call pin_order_files,$(PIN_ORDER_DIR)/fresh)
+	cp $(PIN_ORDER_DIR)/fresh/pin_order.csv $(PIN_ORDER_CSV)
+	cp $(PIN_ORDER_DIR)/fresh/pin_order.rst $(PIN_ORDER_DOC)
+
+check-pin-order:
+	@$(call pin_order_check,$(PIN_ORDER_CSV),$(PIN_ORDER_DIR)/check.log)
+
+check-pin-order-bad: $(PIN_ORDER_DIR)/moved.csv
+	@if $(call pin_order_check,$<,$(PIN_ORDER_DIR)/bad.log); then \
+	  echo "check-pin-order-bad: the moved pin passed"; exit 1; \
+	fi
+	@grep -q '^FAIL pin order: ' $(PIN_ORDER_DIR)/bad.log || { echo "check-pin-order-bad: no difference found"; exit 1; }
+	@echo "check-pin-order-bad: failed as expected"
 
 # The placed slice with the faults of the case must fail, on each check named
 check-floorplan-bad: place-slice

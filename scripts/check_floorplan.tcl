@@ -360,6 +360,100 @@ if {$pin_faults == 0} {
   pass pins "every pin on its edge, groups in order, none above $top_routing_layer"
 }
 
+# PIN ORDER
+# The neighbour lays out against the committed pin order, so every placed
+# pin must keep the edge, layer, centre and index that the file gives
+if {$level eq "aec_top"} {
+  set order_file [setting PIN_ORDER doc/pin_order.csv]
+  set edge_names {top north bottom south left west right east inside inside}
+  set order_faults 0
+  set placed {}
+  set pins_by_edge {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set edge [dict get $edge_names [pin_side $bterm]]
+    lassign [pin_position $bterm] x y
+    set x [expr {$x - $die_x0}]
+    set y [expr {$y - $die_y0}]
+    dict set placed [$bterm getName] [list $edge [pin_layer $bterm] $x $y]
+    dict lappend pins_by_edge $edge [list [$bterm getName] [expr {$edge in {north south} ? $x : $y}]]
+  }
+  dict for {edge entries} $pins_by_edge {
+    set index 0
+    foreach entry [lsort -real -index 1 [lsort -index 0 $entries]] {
+      dict lappend placed [lindex $entry 0] $index
+      incr index
+    }
+  }
+
+  set listed {}
+  if {[catch {open $order_file} handle]} {
+    fail pin_order "cannot read $order_file"
+    incr order_faults
+  } else {
+    set header ""
+    while {[gets $handle line] >= 0} {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      set fields [split $line ,]
+      if {$header eq ""} {
+        set header $fields
+        if {$header ne {port direction edge layer x_um y_um index}} {
+          fail pin_order "$order_file starts with the header '$line'"
+          incr order_faults
+          break
+        }
+        continue
+      }
+      if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]] \
+          || ![string is double -strict [lindex $fields 5]] || ![string is integer -strict [lindex $fields 6]]} {
+        fail pin_order "unreadable line in $order_file: $line"
+        incr order_faults
+        continue
+      }
+      dict set listed [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $handle
+    if {$header eq ""} {
+      fail pin_order "$order_file lists no pin"
+      incr order_faults
+    }
+  }
+
+  set differences {}
+  dict for {name entry} $listed {
+    if {![dict exists $placed $name]} {
+      lappend differences "$name is in $order_file but not in the layout"
+      continue
+    }
+    lassign $entry direction edge layer x y index
+    lassign [dict get $placed $name] placed_edge placed_layer placed_x placed_y placed_index
+    if {$edge ne $placed_edge || $layer ne $placed_layer || abs($x - $placed_x) > 0.0006 \
+        || abs($y - $placed_y) > 0.0006 || $index != $placed_index} {
+      lappend differences [format "%s is %s %s at (%.3f, %.3f) index %d, the file gives %s %s at (%.3f, %.3f) index %d" \
+        $name $placed_edge $placed_layer $placed_x $placed_y $placed_index $edge $layer $x $y $index]
+    }
+  }
+  dict for {name entry} $placed {
+    if {![dict exists $listed $name]} {
+      lappend differences "$name is placed but not in $order_file"
+    }
+  }
+  foreach difference [lrange $differences 0 9] {
+    fail pin_order $difference
+  }
+  if {[llength $differences] > 10} {
+    fail pin_order "[llength $differences] differences in all"
+  }
+  incr order_faults [llength $differences]
+  if {$order_faults == 0} {
+    pass pin_order "[dict size $placed] pins as $order_file gives them"
+  }
+}
+
 # LAYERS
 set limits_file signoff/$level.limits.toml
 set handle [open $limits_file]
