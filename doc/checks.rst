@@ -147,17 +147,28 @@ chain whose order, length, clock or inversion differs from the file fails.
 
 The bench (``scripts/sim/scan_shift_*_tb.sv``) holds ``scan_en`` and
 ``test_mode`` high and runs every clock in phase at 10 ns, as the tester does.
-It drives 256 pseudo-random bits into each chain and compares ``scan_out``
-after exactly the length that the chain file gives, corrected for the
-inversion that it gives. The output is
-read just after the falling edge, when the lockup latch at the chain end is
-open. A wrong or unknown bit fails. The TAP's asynchronously reset flops are
-outside the chains and stay in reset. The bad input is the slice netlist with
-the scan enable of the 100th flop of chain 2 tied low.
+It drives a pseudo-random bit into each chain every cycle and compares
+``scan_out`` for 256 bits after exactly the length that the chain file gives,
+corrected for the inversion that it gives. The output is read just after the
+falling edge, when the lockup latch at the chain end is open. A wrong or
+unknown bit fails. The TAP's asynchronously reset flops are outside the
+chains and stay in reset.
 
-A second bad input is the chain file with flops 100 and 101 of the slice's
-chain 2 swapped (``make check-scan-order-bad``). Its lengths are right, so the
-shift alone would pass, and it must fail on the comparison.
+The bench also reads the output of every flop that the chain file lists,
+through hierarchical names that the tracing script generates for the run. In
+each of the last 16 cycles, when every chain is full, flop k of a chain must
+hold the bit that was shifted in k cycles before, inverted as the file says.
+A flop out of its place in the file fails here even when every length is
+right. A chain file that differs from the netlist is simulated all the same,
+so that its effect shows in the log, and the check fails on both counts.
+
+There are two bad inputs:
+
+* the slice netlist with the scan enable of the 100th flop of chain 2 tied
+  low (``make check-scan-shift-bad``), which must fail to shift,
+* the chain file with flops 100 and 101 of the slice's chain 2 swapped
+  (``make check-scan-order-bad``), which keeps every length and must fail in
+  the comparison with the netlist and on those two flops in the simulation.
 
 Capture, timing and chain balance are not checked here. Balance is the
 floorplan check's.

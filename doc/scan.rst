@@ -247,8 +247,10 @@ element behind a slice is the block line's inversion combined with the
 element's own inversion in the slice.
 
 The scan shift check compares the chains that it traces in the netlist it
-simulates with this file, element by element and with the lengths, and takes
-the lengths and inversions that the simulation expects from the file. A
+simulates with this file, element by element. The simulation then takes the
+lengths and inversions of the chains from the file, and once the chains are
+full it reads every flop that the file lists and expects the bit that its
+place and inversion in the file give. A
 second check (``make check-scan-chain-file``) regenerates the file and the
 tables from the current build and fails when either differs from what is
 committed. The layout of both levels will change again before the release, so
@@ -257,11 +259,12 @@ the file is to be regenerated and committed after the final build.
 State of the checks
 -------------------
 
+* Run and passed on the current routed netlists: the scan shift simulation
+  with the chain file at both levels (256 bits a chain at ``scan_out``, and
+  every listed flop read in 16 cycles, with no wrong or unknown bit).
 * Run and passed in run 09: the floorplan check's chain test on the placed
-  slice (CI), the scan shift simulation through every chain of the routed
-  netlists of both levels (256 bits a chain, no wrong or unknown bit), and
-  sign-off timing of the shift and capture modes at both levels, which
-  includes the slices' scan ports through their timing views and flat timing
-  across the hierarchy.
+  slice (CI), and sign-off timing of the shift and capture modes at both
+  levels, which includes the slices' scan ports through their timing views
+  and flat timing across the hierarchy.
 * Not run: pattern generation and fault coverage, and the capture cycles of a
   test in simulation.

@@ -170,15 +170,21 @@ SCAN_SLICE_NETLIST ?= $(SLICE_NETLIST)
 SCAN_TOP_NETLIST ?= $(TOP_NETLIST)
 
 # The committed chain file must list every chain of the netlist in its order.
-# The lengths and inversions that the bench expects are read from that file.
+# The bench takes the lengths and inversions from that file and reads every
+# flop that it lists. A file that differs from the netlist is simulated all
+# the same, and fails.
 SCAN_CHAIN_FILE := doc/scan_chains.txt
 
 # Arguments: run folder, level, bench, netlists, chain file
-scan_shift_run = ( dir=$(1); mkdir -p $$dir; rm -f $$dir/chains.*; \
-  $(PYTHON) scripts/scan_chains.py --top $(2) --chain-file $(5) --plusargs $$dir/chains.args \
-    --json $$dir/chains.json $(4) > $$dir/chains.log 2>&1; status=$$?; sed 's/^/  /' $$dir/chains.log; \
-  [ $$status -eq 0 ] || { echo "$(3): FAILED, the chains of $(4) do not match $(5)"; exit 1; }; \
-  $(call simulation_run,$$dir,$(4) $(SRAM_MODELS) scripts/sim/scan_shift_checker.sv scripts/sim/$(3).sv,$(3),$$dir/chains.args,SCAN SHIFT PASS,^chain [0-9]+: length) )
+scan_shift_run = ( dir=$(1); mkdir -p $$dir; rm -f $$dir/chains.* $$dir/scan_order.*; \
+  $(PYTHON) scripts/scan_chains.py --top $(2) --chain-file $(5) --bench $(3) --probes $$dir \
+    --plusargs $$dir/chains.args --json $$dir/chains.json $(4) > $$dir/chains.log 2>&1; traced=$$?; \
+  sed 's/^/  /' $$dir/chains.log; \
+  [ -f $$dir/chains.args ] || { echo "$(3): FAILED, the chains of $(4) cannot be traced or $(5) read"; exit 1; }; \
+  $(call simulation_run,$$dir,$(4) $(SRAM_MODELS) scripts/sim/scan_shift_checker.sv scripts/sim/$(3).sv,$(3),$$dir/chains.args,SCAN SHIFT PASS,^(chain [0-9]+: length|order:)); \
+  simulated=$$?; \
+  [ $$traced -eq 0 ] || echo "$(3): FAILED, the chains of $(4) do not match $(5)"; \
+  [ $$traced -eq 0 ] && [ $$simulated -eq 0 ] )
 
 check-scan-shift: $(KIT_MODELS)
 	@status=0; \
@@ -245,15 +251,17 @@ check-scan-chain-file-bad: $(CHECKS_DIR)/scan_chains/bad.txt
 	@grep -q '^FAIL chain file: ' $(CHECKS_DIR)/scan_chains/bad.log || { echo "check-scan-chain-file-bad: no difference found"; exit 1; }
 	@echo "check-scan-chain-file-bad: failed as expected"
 
-# The shift itself passes, since the swap keeps every length, so the order
-# must be caught against the netlist
+# The swap keeps every length, so the output of the chains is right. Both the
+# comparison with the netlist and the flops read in simulation must see it.
 check-scan-order-bad: $(KIT_MODELS) $(CHECKS_DIR)/scan_chains/bad.txt
 	@if $(call scan_shift_run,$(SCAN_DIR)/order_bad,aec_slice,scan_shift_slice_tb,$(SCAN_SLICE_NETLIST),$(CHECKS_DIR)/scan_chains/bad.txt); then \
 	  echo "check-scan-order-bad: the swapped file passed"; exit 1; \
 	fi
 	@grep -q '^FAIL chain 2: aec_slice element 100 ' $(SCAN_DIR)/order_bad/chains.log || \
 	  { echo "check-scan-order-bad: chain 2 did not fail at its element 100"; exit 1; }
-	@echo "check-scan-order-bad: failed as expected"
+	@grep -q '^order: chain 2 flop 10[01] ' $(SCAN_DIR)/order_bad/sim.log || \
+	  { echo "check-scan-order-bad: the simulation did not find flops 100 and 101 of chain 2 out of order"; exit 1; }
+	@echo "check-scan-order-bad: failed as expected, in the comparison and in the simulation"
 
 # MEMORY BIST
 BIST_DIR := $(CHECKS_DIR)/bist_netlist

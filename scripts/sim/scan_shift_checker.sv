@@ -29,9 +29,30 @@ module scan_shift_checker #(
     end
   end
 
+  // ORDER PROBES
+  // The chain file's flops, each with its chain, its place counted in flops
+  // from scan_in, and whether it holds the complement of the bit shifted in.
+  // The probes are generated for each run and absent when the benches are
+  // only linted.
+`ifdef SCAN_ORDER
+  `include "scan_order.svh"
+  logic [31:0] order_entry [ORDER_PROBES];
+
+  initial begin
+    string order_file;
+    if (!$value$plusargs("order_file=%s", order_file))
+      $fatal(1, "scan_shift: no +order_file given");
+    $readmemh(order_file, order_entry);
+  end
+`endif
+  localparam int ORDER_SAMPLES = 16;
+  int order_compared = 0;
+  int order_wrong = 0;
+
   // PATTERN
   // One 32-bit LFSR a chain, from a different seed each, so that a chain
-  // shorter or longer by any count fails within a few bits
+  // shorter or longer by any count fails within a few bits. The LFSR runs to
+  // the end, so that every flop holds a random bit when the order is sampled.
   logic [31:0] lfsr [CHAINS];
   bit sent [CHAINS][$];
   int cycle = 0;
@@ -77,14 +98,32 @@ module scan_shift_checker #(
               first_bad[chain] = index;
           end
         end
-        if (cycle < PATTERN_BITS) begin
-          sent[chain].push_back(lfsr[chain][0]);
-          scan_in[chain] = lfsr[chain][0];
-          lfsr[chain] = {1'b0, lfsr[chain][31:1]} ^ (lfsr[chain][0] ? 32'h8020_0003 : 32'h0);
-        end else begin
-          scan_in[chain] = 1'b0;
+        sent[chain].push_back(lfsr[chain][0]);
+        scan_in[chain] = lfsr[chain][0];
+        lfsr[chain] = {1'b0, lfsr[chain][31:1]} ^ (lfsr[chain][0] ? 32'h8020_0003 : 32'h0);
+      end
+
+      // Flop k of a chain now holds the bit sent k cycles ago, and its QN
+      // the complement of that
+`ifdef SCAN_ORDER
+      if (cycle >= longest + PATTERN_BITS - ORDER_SAMPLES) begin
+        for (int probe = 0; probe < ORDER_PROBES; probe++) begin
+          int chain;
+          int place;
+          logic expected;
+          chain = order_entry[probe][27:24];
+          place = order_entry[probe][15:0];
+          expected = ~(sent[chain][cycle - place] ^ order_entry[probe][20]);
+          order_compared++;
+          if (order_state[probe] !== expected) begin
+            if (order_wrong < 5)
+              $display("order: chain %0d flop %0d (probe %0d) gives %b, %b expected at cycle %0d", chain, place,
+                       probe, order_state[probe], expected, cycle);
+            order_wrong++;
+          end
         end
       end
+`endif
       cycle++;
     end
 
@@ -100,6 +139,12 @@ module scan_shift_checker #(
           $error("chain %0d: the pattern did not leave after %0d cycles (first bad bit %0d)", chain, length[chain],
                  first_bad[chain]);
         end
+      end
+      $display("order: %0d flop states compared over %0d cycles, %0d wrong", order_compared, ORDER_SAMPLES,
+               order_wrong);
+      if (order_compared == 0 || order_wrong != 0) begin
+        failed++;
+        $error("the flops do not hold the pattern in the order of the chain file");
       end
       if (failed == 0)
         $display("SCAN SHIFT PASS");
