@@ -42,12 +42,14 @@ Hand-off files
    * - ``constraints/aec_top/*.sdc``, ``constraints/aec_slice/*.sdc``
      - constraints of each level for the modes func, shift, capture and bist
      - in the repository
-   * - the notes North-edge pin order, Scan and Memory BIST
-     - the pin order written for the audio subsystem, the scan description
-       and the BIST description
-     - in the repository, the pin order generated from the routed top
+   * - the notes Pin order, Scan and Memory BIST, ``doc/pin_order.csv`` and
+       ``doc/scan_chains.txt``
+     - the pin order of every edge, the scan description with its chain
+       file, and the BIST description
+     - in the repository, the pin order generated from the routed top and the
+       chain file from the routed netlists
 
-None of these files is committed. ``make signoff`` builds them from a clean
+None of the files under ``build/`` is committed. ``make signoff`` builds them from a clean
 checkout.
 
 Top-level GDS
@@ -86,9 +88,9 @@ aec_top     M2 to M7       M4 to M7     M1 and M2 rails, M5 to M7 straps, M8 and
   obstructs M1 to M6 over its whole outline.
 * The block uses every metal layer of the kit (M1 to M9) over its whole area,
   so chip-level wires must go around it.
-* The stream pins are on M5 at the north edge (see the north-edge pin order).
-  The west-edge pins are on M4, with core_clk at the spine's height
-  (y = 120.16 um). The supply pins are the M9 straps.
+* The stream pins are on M5 at the north edge. The west-edge pins are on M4,
+  with core_clk at the spine's height. The note Pin order gives the place of
+  every pin. The supply pins are the M9 straps.
 
 Partition views
 ---------------

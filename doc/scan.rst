@@ -24,14 +24,14 @@ same length and order in each of them.
 
 .. generated chains begins
 
-===== ========== =========== ========= =========== =========== ======= ============
-chain in         out         top flops slice flops whole chain latches out inverted
-===== ========== =========== ========= =========== =========== ======= ============
-0     scan_in[0] scan_out[0] 1,677     2,099       18,469      11      yes
-1     scan_in[1] scan_out[1] 1,678     2,099       18,470      11      no
-2     scan_in[2] scan_out[2] 1,678     2,099       18,470      11      no
-3     scan_in[3] scan_out[3] 1,679     2,100       18,479      11      yes
-===== ========== =========== ========= =========== =========== ======= ============
+===== ========== =========== ========= =============== =========== =========== ======= ============
+chain in         out         top flops then slices     slice flops whole chain latches out inverted
+===== ========== =========== ========= =============== =========== =========== ======= ============
+0     scan_in[0] scan_out[0] 1,677     0 1 2 3 7 6 5 4 2,099       18,469      11      yes
+1     scan_in[1] scan_out[1] 1,678     0 1 2 3 7 6 5 4 2,099       18,470      11      no
+2     scan_in[2] scan_out[2] 1,678     0 1 2 3 7 6 5 4 2,099       18,470      11      no
+3     scan_in[3] scan_out[3] 1,679     0 1 2 3 7 6 5 4 2,100       18,479      11      yes
+===== ========== =========== ========= =============== =========== =========== ======= ============
 
 .. generated chains ends
 
@@ -204,9 +204,9 @@ Points to note:
   the same for ``scan_out``. The latches do not invert.
 * scan_in and scan_out have 4 ns outside the block, counted from the mean
   clock arrival at the registers (tck's for scan_in, whose chains start with
-  the TAP's registers, and core_clk's for scan_out), which lags the clock pins by the insertion
-  delay of the top's tree. scan_in may change from that arrival on and must
-  settle within 4 ns of it. scan_out is to be sampled between 6 ns after it
+  the TAP's registers, and core_clk's for scan_out), which lags the clock pins
+  by the insertion delay of the top's tree. scan_in may change from that
+  arrival on and must settle within 4 ns of it. scan_out is to be sampled between 6 ns after it
   and the next one. It comes from the lockup latch at the end of slice 4's
   chain, which opens at the falling edge.
 * In capture the SRAMs work as in function and have no bypass, so their read
@@ -246,15 +246,19 @@ at the top through the slice's instance (``u_slice3``). The inversion of an
 element behind a slice is the block line's inversion combined with the
 element's own inversion in the slice.
 
+After n shift cycles, flop k of a whole chain (counted in flops from
+``scan_in``, starting at 1) holds the bit shifted in at cycle n - k, counted
+from 0, and holds its complement when its inverted field is 1.
+
 The scan shift check compares the chains that it traces in the netlist it
 simulates with this file, element by element. The simulation then takes the
 lengths and inversions of the chains from the file, and once the chains are
 full it reads every flop that the file lists and expects the bit that its
-place and inversion in the file give. A
-second check (``make check-scan-chain-file``) regenerates the file and the
-tables from the current build and fails when either differs from what is
-committed. The layout of both levels will change again before the release, so
-the file is to be regenerated and committed after the final build.
+place and inversion give. A second check (``make check-scan-chain-file``)
+regenerates the file and the tables from the current build and fails when
+either differs from what is committed. The routed netlists will change again
+before the release, so the file and the tables must be regenerated and
+committed after the final build.
 
 State of the checks
 -------------------

@@ -30,17 +30,20 @@ def levels_and_indices(chains):
 # TABLES
 
 def chain_table(chains):
-    rows = [("chain", "in", "out", "top flops", "slice flops", "whole chain", "latches", "out inverted")]
+    rows = [("chain", "in", "out", "top flops", "then slices", "slice flops", "whole chain", "latches",
+             "out inverted")]
     for index in levels_and_indices(chains):
         top = chains[("aec_top", index)]
         slice_flops = file_length(chains, "aec_slice", index)
         latches = sum(entry[0] == "latch" for entry in top)
+        slices = []
         for entry in top:
             if entry[0] == "block":
                 latches += sum(inner[0] == "latch" for inner in chains[(entry[2], bit_index(entry[3]))])
+                slices.append(re.sub(r"\D", "", entry[1]))
         rows.append((str(index), top[0][1], top[-1][1], count(sum(entry[0] == "flop" for entry in top)),
-                     count(slice_flops), count(file_length(chains, "aec_top", index)), str(latches),
-                     "yes" if top[-1][5] else "no"))
+                     " ".join(slices), count(slice_flops), count(file_length(chains, "aec_top", index)),
+                     str(latches), "yes" if top[-1][5] else "no"))
     return simple_table(rows)
 
 
