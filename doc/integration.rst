@@ -49,8 +49,8 @@ Hand-off files
      - in the repository, the pin order generated from the routed top and the
        chain file from the routed netlists
 
-None of the files under ``build/`` is committed. ``make signoff`` builds them from a clean
-checkout.
+None of the files under ``build/`` is committed. ``make signoff`` builds
+them from a clean checkout.
 
 Top-level GDS
 ~~~~~~~~~~~~~
