@@ -29,21 +29,23 @@ sign-off needs. ``SLICE_STAGE`` and ``TOP_STAGE`` name another stage folder
 name (``SCAN_TOP_NETLIST``, ``BIST_TOP_NETLIST`` and so on). A figure taken
 before routing uses wires estimated from placement and is an estimate.
 
-================== ==================================== ==========================================
-target             limit                                inputs at sign-off
-================== ==================================== ==========================================
-check-slvt         at most 25% SLVT cells               routed DEF of each level
-check-holdbuf      hold buffers under 10% of cell area  routed DEF of each level
-check-clocks       top trunk taps within 20 ps at SS    routed DEF and SPEF, each corner
-check-flat-timing  no negative setup or hold slack      routed netlists and SPEF of both levels
-check-scan-shift   every chain shifts its length        routed netlists
-check-bist-svf     SVF and BIST tables match the RTL    BIST map, RTL, committed SVF
-check-bist-netlist all 72 macros pass March C-          routed netlists, committed SVF
-check-xreset       no unknown control after reset       synthesized slice netlist
-check-shift-power  shift draws less than BIST           routed DEF and SPEF, sign-off power report
-check-bump-sources feed points match the M9 straps      routed top DEF, committed feed points
-check-ir-top       top drop within 1.6%, slices spread  routed top DEF, sign-off power reports
-================== ==================================== ==========================================
+===================== ==================================== ==========================================
+target                limit                                inputs at sign-off
+===================== ==================================== ==========================================
+check-slvt            at most 25% SLVT cells               routed DEF of each level
+check-holdbuf         hold buffers under 10% of cell area  routed DEF of each level
+check-clocks          top trunk taps within 20 ps at SS    routed DEF and SPEF, each corner
+check-flat-timing     no negative setup or hold slack      routed netlists and SPEF of both levels
+check-scan-shift      every chain shifts its length        routed netlists
+check-bist-svf        SVF and BIST tables match the RTL    BIST map, RTL, committed SVF
+check-bist-netlist    all 72 macros pass March C-          routed netlists, committed SVF
+check-xreset          no unknown control after reset       synthesized slice netlist
+check-shift-power     shift draws less than BIST           routed DEF and SPEF, sign-off power report
+check-bump-sources    feed points match the M9 straps      routed top DEF, committed feed points
+check-ir-top          top drop within 1.6%, slices spread  routed top DEF, sign-off power reports
+check-scan-chain-file chain file and scan tables current   routed netlists, committed chain file
+check-pin-order       pin order and its note current       routed top DEF, committed pin order
+===================== ==================================== ==========================================
 
 The simulations run in four states from an unknown start, with the kit's
 cell models and the project's SRAM models (``tb/models``). The kit ships its
@@ -140,19 +142,46 @@ Scan shift
 (SDFH has only QN, so every flop inverts), through lockup latches, buffers and
 inverters, and at the top through ``scan_in[i]`` to ``scan_out[i]`` of each
 slice. It gives each chain's length and whether it inverts. A chain that
-stops, forks or loops fails here.
+stops, forks or loops fails here. The traced chains are then compared with the
+committed chain file (``doc/scan_chains.txt``) element by element, and a
+chain whose order, length, clock or inversion differs from the file fails.
 
 The bench (``scripts/sim/scan_shift_*_tb.sv``) holds ``scan_en`` and
 ``test_mode`` high and runs every clock in phase at 10 ns, as the tester does.
-It drives 256 pseudo-random bits into each chain and compares ``scan_out``
-after exactly the traced length, corrected for the inversion. The output is
-read just after the falling edge, when the lockup latch at the chain end is
-open. A wrong or unknown bit fails. The TAP's asynchronously reset flops are
-outside the chains and stay in reset. The bad input is the slice netlist with
-the scan enable of the 100th flop of chain 2 tied low.
+It drives a pseudo-random bit into each chain every cycle and compares
+``scan_out`` for 256 bits after exactly the length that the chain file gives,
+corrected for the inversion that it gives. The output is read just after the
+falling edge, when the lockup latch at the chain end is open. A wrong or
+unknown bit fails. The TAP's asynchronously reset flops are outside the
+chains and stay in reset.
+
+The bench also reads the output of every flop that the chain file lists,
+through hierarchical names that the tracing script generates for the run. In
+each of the last 16 cycles, when every chain is full, flop k of a chain must
+hold the bit that was shifted in k cycles before, inverted as the file says.
+A flop out of its place in the file fails here even when every length is
+right. A chain file that differs from the netlist is simulated all the same,
+so that its effect shows in the log, and the check fails on both counts.
+
+There are two bad inputs:
+
+* the slice netlist with the scan enable of the 100th flop of chain 2 tied
+  low (``make check-scan-shift-bad``), which must fail to shift,
+* the chain file with flops 100 and 101 of the slice's chain 2 swapped
+  (``make check-scan-order-bad``), which keeps every length and must fail in
+  the comparison with the netlist and on those two flops in the simulation.
 
 Capture, timing and chain balance are not checked here. Balance is the
 floorplan check's.
+
+Chain file
+----------
+
+``make check-scan-chain-file`` writes the chain file and the chain tables of
+the scan description again from the routed netlists in ``build/`` and fails
+when either differs from the committed one. ``make scan-chain-file`` writes
+both in place. The bad input is the same swapped file as above
+(``make check-scan-chain-file-bad``).
 
 Memory BIST
 -----------
@@ -251,6 +280,20 @@ routed DEF's M9 straps into ``signoff/aec_top.power.toml``, which the top's
 configuration includes. ``check-bump-sources`` writes them again and fails
 when the committed file differs, so a new floorplan cannot leave stale feed
 points. The bad input is the committed file with one point moved.
+
+Pin order
+---------
+
+``scripts/pin_order.py`` writes every signal pin of the routed top into
+``doc/pin_order.csv`` (edge, layer, centre and index along its edge) and the
+pin order note from the same rows (``make pin-order``). The top's floorplan
+check (``make check-floorplan-top``) compares the placed pins with the
+committed file and fails on a pin that is missing, extra, or on another edge,
+layer, index or place than the file gives, by more than 0.6 nm.
+``make check-pin-order`` writes both files again from the routed DEF and fails
+when either differs from what is committed. The bad input of both is the
+committed file with ``mic_in_data[5]`` moved 10 um east
+(``make check-floorplan-top-bad`` and ``make check-pin-order-bad``).
 
 Results
 -------

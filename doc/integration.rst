@@ -36,8 +36,10 @@ are SS, TT and FF.
   bist, written out in full
 * ``MANIFEST``, the run, the commit and every file's size and SHA-256
 
-The north-edge pin order and the Scan and Memory BIST notes stay in the
-repository. Nothing under ``build`` is committed.
+The notes Pin order, Scan and Memory BIST stay in the repository, with the
+files generated from the routed design that they describe
+(``doc/pin_order.csv``, ``doc/scan_chains.txt`` and ``doc/aec_bist.svf``).
+Nothing under ``build`` is committed.
 
 Top-level GDS
 ~~~~~~~~~~~~~
@@ -75,9 +77,9 @@ aec_top     M2 to M7       M4 to M7     M1 and M2 rails, M5 to M7 straps, M8 and
   obstructs M1 to M6 over its whole outline.
 * The block uses every metal layer of the kit (M1 to M9) over its whole area,
   so chip-level wires must go around it.
-* The stream pins are on M5 at the north edge (see the north-edge pin order).
-  The west-edge pins are on M4, with core_clk at the spine's height
-  (y = 120.16 um). The supply pins are the M9 straps.
+* The stream pins are on M5 at the north edge. The west-edge pins are on M4,
+  with core_clk at the spine's height. The note Pin order gives the place of
+  every pin. The supply pins are the M9 straps.
 
 Partition views
 ---------------
