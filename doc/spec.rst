@@ -225,8 +225,157 @@ of cycles later, so a read and a write never meet in one macro at LANES 1, 2 or
 The errors are complete after the filter phase. A kept frame's errors then
 wait in u_err for the merger. A slice takes the next frame's samples while it
 processes the current one, so under back-to-back input the frame period is the
-processing time: about 16,000 cycles at LANES = 1 and 4,300 at LANES = 4, all
-within the 20,000-cycle limit.
+processing time: about 16,000 cycles at LANES = 1 and 4,300 at LANES = 4. The
+latency of a frame against the specification's 20,000-cycle limit is derived
+in "Frame latency" below.
+
+Frame latency
+~~~~~~~~~~~~~
+
+A frame's latency runs from the cycle in which the later of its two inputs
+takes the frame's last word to the cycle in which mic_out passes the frame's
+last word. The specification's limit is 20,000 core_clk cycles. We derive it
+for LANES = 1, the value the slice is built with, in core_clk cycles.
+
+At LANES = 1 the schedule is made of these steps:
+
+=================== ======= =====================================================
+step                cycles  made of
+=================== ======= =====================================================
+input path          13      measured, reference word at the port to slice 0's
+                            frame start
+filter phase        3,223   Gram 4 x 27, taps 4 x 48 x 8 x 2, flush pass 16,
+                            pipeline and the last band's error writes 27
+group load          21      16 eps reads and their return
+group solve         37      the solver's fixed 36-cycle run
+group update        1,555   prologue 8, 4 x 48 words of 8 cycles, write-back 11
+group release       1
+processing period   16,136  filter phase, 8 groups of 1,614, one idle cycle
+merger              339     from slice 0's filter end to the frame's last word
+=================== ======= =====================================================
+
+The steps wait for each other as follows:
+
+* A slice starts a frame when the frame is complete in it and the previous
+  frame is finished. It holds two microphone frames, so the microphone words
+  of frame n enter slice s only after slice s has finished frame n-2. The
+  reference stream may lead by one frame (interface, section "Audio streams").
+* The errors of a frame are complete when its filter phase ends. The merger
+  then requests slices 0 to 7 in turn, each only after the previous slice's 32
+  words are in its FIFO. A slice in spine column c (slice k is in column k mod
+  4) takes 39 + 2c cycles, which is 32 words and a round trip of 7 + 2c. The
+  first request leaves 3 + c cycles after the slice's filter phase ends, so the
+  whole frame takes 3 + 336 = 339 cycles from slice 0.
+* The error SRAM serves input capture first, then the result buffer, then the
+  filter lane and the solver loader. A result read that meets a group load
+  delays it by up to 32 cycles. In slice 0 the merger's read always meets the
+  first group's load, which makes its period 16,168. Other slices can meet it
+  too, so we use 16,168 for every slice.
+* Capture of the next microphone frame can take up to 32 cycles in each slice
+  from the result reads, or from the last error writes of the filter phase.
+  We call the sum over the slices X, which is at most 8 x 32 = 256.
+* No other macro is shared on the way. The coefficient and Gram macros serve
+  one unit at a time, and a reference pair waits for the history macro rather
+  than the reverse.
+
+A frame that finds the slices idle takes the input path, one filter phase and
+the merger. With a reference word last, slice 0 started 43 cycles before the
+last input, which gives 3,223 + 339 - 43 = 3,519. With a microphone word last
+the bench measures 3,319.
+
+A frame whose last input arrives while the slices still process frame n-1
+waits one period. Let G be the cycles from slice 0's start of frame n-1 to the
+last input of frame n. Then
+
+  L = 16,168 + 3,223 + 339 + X - G = 19,730 + X - G
+
+Slice 0 sets the worst case. For a later slice the merger has fewer slices
+left (39 + 2c cycles each), which outweighs its smaller G (8 reference words or
+32 microphone words a slice). G depends on the input order:
+
+================================================ ============ ============
+last input of frame n                            G            L, X = 0
+================================================ ============ ============
+microphone word 255, reference leading           at least 251 at most 19,479
+reference word 63, microphone leading            107          19,623
+reference frame cut short to its first word      44           19,686
+================================================ ============ ============
+
+* Microphone last. The microphone words of frame n reach slice 0 only after it
+  finishes frame n-2, which is also when frame n-1 starts there. All 256 words
+  must then pass the router, and the port runs at most five words ahead of it
+  (the input FIFO and the framer), so G is at least 251.
+* Reference last. The microphone may lead by two frames, so both microphone
+  frames can wait in the slices while the reference stream is behind. Slice 0
+  starts frame n-1 13 cycles after the port takes reference word 7, and 56
+  words of that frame and 64 of frame n still have to pass the port, so
+  G = 120 - 13 = 107.
+* Short reference frame. A reference frame that ends on its first word is
+  taken right after the previous one, so G = 57 - 13 = 44. Its padding is made
+  inside the core and is not input.
+
+With X = 256 the worst counted case is 19,686 + 256 = 19,942 cycles, 58 cycles
+(0.3%) inside the limit. For frames of full length it is 19,879 (0.6%).
+
+The other conditions change this as follows:
+
+=========================== ===========================================================
+condition                   effect
+=========================== ===========================================================
+ADAPT = 0                   none, because the update lane runs every word and only
+                            skips the write
+register write at a frame   none, because the shadow registers load beside word 0 and
+start                       no stream waits for them
+BIST entry                  none for a frame that the merger has begun by the time the
+                            slices are idle. Kept frames that it has not begun then are
+                            discarded (BIST_DISCARD) and are not returned. After the
+                            run the slices are empty.
+mic_out backpressure        cycles after the last input with mic_out_valid high and
+                            mic_out_ready low are the neighbor's and are not counted.
+                            Frames dropped by the keep rule are not returned.
+rst_n                       frames in progress are lost and not returned
+=========================== ===========================================================
+
+The adapt_off and registers runs of the testbench show the same phase lengths
+as the workload run.
+
+Note that earlier backpressure can move result reads onto the loads that
+frame n waits for. A kept frame finds at most one earlier kept frame
+undelivered, so only one frame's reads can meet those loads, and the 16,168
+already holds them.
+
+A short microphone frame does not meet the limit. The port takes up to five
+words into its FIFO without a credit from the slices, so a microphone frame
+that ends within its first five words is taken as soon as the previous frame
+has passed the port, while the slices may still hold frames n-2 and n-1. Its
+padding leaves only as the slices free their buffers, so the frame waits up to
+two periods instead of one, and its latency exceeds 35,000 cycles. This case
+is open.
+
+The derivation matches the testbench:
+
+============ ======== =========================================== ======= ========
+run          frame    last input                                  derived measured
+============ ======== =========================================== ======= ========
+workload     0        microphone, slices idle                             3,319
+workload     2 to 4   microphone, reference frame n+1 interleaved 19,410  19,410
+workload     5        microphone                                  19,450  19,450
+mic_lead     3        reference, one idle source cycle            19,622  19,622
+============ ======== =========================================== ======= ========
+
+In the workload run slice 3 sets the latency. Slices 0 to 3 meet the merger's
+read in their first group load and slices 4 to 7 do not, so slice 3 starts
+frame 5 last. From slice 3 the merger takes 3 + 3 + 213 = 219 cycles, and G
+counted from slice 3's start of frame 4 is 160, which gives
+16,168 + 3,223 + 219 - 160 = 19,450. For frames 2 to 4 G is 200, because the
+router alternates the microphone words with the next reference frame. In the
+mic_lead run the source leaves one idle cycle between the two reference
+frames, so G is 108.
+
+The bench prints the latency only for the workload run (19,450), so the
+mic_lead figure and the values of G were read from the same runs at the ports
+and at the slices' sequencers. No bench run has a short reference frame as the
+last input, or capture of the next frame against the merger's reads.
 
 Top level
 ---------
