@@ -313,9 +313,15 @@ reference frame cut short to its first word      44           19,686
 * Short reference frame. A reference frame that ends on its first word is
   taken right after the previous one, so G = 57 - 13 = 44. Its padding is made
   inside the core and is not input.
+* Stalled reference words. If the reference words wait ahead of the router,
+  because ref_out is held or because microphone words take turns with them,
+  the port can run up to 13 words ahead (input FIFO 4, framer 1, decorrelator
+  8) instead of the 7 in flight at full rate. This shortens G by at most 6.
 
-With X = 256 the worst counted case is 19,686 + 256 = 19,942 cycles, 58 cycles
-(0.3%) inside the limit. For frames of full length it is 19,879 (0.6%).
+With X = 256 and such a stall the latency is at most 19,686 + 6 + 256 = 19,948
+cycles, 52 cycles (0.26%) inside the limit. With both frames of full length it
+is at most 19,885 (0.6%). These bounds need the microphone frame at full
+length. A short microphone frame is the exception described below.
 
 The other conditions change this as follows:
 
@@ -333,6 +339,8 @@ BIST entry                  none for a frame that the merger has begun by the ti
 mic_out backpressure        cycles after the last input with mic_out_valid high and
                             mic_out_ready low are the neighbor's and are not counted.
                             Frames dropped by the keep rule are not returned.
+ref_out backpressure        counted, because its only effect on a returned frame is the
+                            shorter G above
 rst_n                       frames in progress are lost and not returned
 =========================== ===========================================================
 
@@ -344,13 +352,14 @@ frame n waits for. A kept frame finds at most one earlier kept frame
 undelivered, so only one frame's reads can meet those loads, and the 16,168
 already holds them.
 
-A short microphone frame does not meet the limit. The port takes up to five
-words into its FIFO without a credit from the slices, so a microphone frame
-that ends within its first five words is taken as soon as the previous frame
-has passed the port, while the slices may still hold frames n-2 and n-1. Its
-padding leaves only as the slices free their buffers, so the frame waits up to
-two periods instead of one, and its latency exceeds 35,000 cycles. This case
-is open.
+A short microphone frame does not meet the limit. Its last word needs a credit
+only from the slice that the word goes to, and the port takes the first five
+words of a frame without any credit. The padding for the later slices waits for
+their credits. If the slices are out of step, for example after an earlier
+frame arrived slowly, the frame therefore waits up to two periods in a later
+slice, and its latency grows with the step between the slices up to about
+35,000 cycles. The limit holds for every frame of full length. This case is
+open.
 
 The derivation matches the testbench:
 
@@ -375,7 +384,8 @@ frames, so G is 108.
 The bench prints the latency only for the workload run (19,450), so the
 mic_lead figure and the values of G were read from the same runs at the ports
 and at the slices' sequencers. No bench run has a short reference frame as the
-last input, or capture of the next frame against the merger's reads.
+last input, a stall of the reference words ahead of the router, or capture of
+the next frame against the merger's reads.
 
 Top level
 ---------
