@@ -1,6 +1,4 @@
 # PROJECT CHECKS
-# The layout tool, the simulator and the form of the layout tool's warnings
-# come from tools/checks.mk.
 
 CHECKS_DIR := build/checks
 SLICE_STAGE ?= final
@@ -17,15 +15,17 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
 
 .PHONY: checks checks-bad check-slvt check-slvt-bad check-holdbuf check-holdbuf-bad check-clocks check-clocks-bad \
   check-flat-timing check-flat-timing-bad flat-timing-preview check-scan-shift check-scan-shift-bad \
-  check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad check-shift-power check-shift-power-bad \
-  bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks bench-latency-bad
+  bist-svf check-bist-svf check-bist-svf-bad check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad \
+  check-shift-power check-shift-power-bad \
+  bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks \
+  scan-chain-file check-scan-chain-file check-scan-chain-file-bad check-scan-order-bad bench-latency-bad
 
-checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-netlist check-xreset \
-  check-shift-power check-bump-sources check-ir-top
+checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-svf check-bist-netlist check-xreset \
+  check-shift-power check-bump-sources check-ir-top check-scan-chain-file check-pin-order
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
-  check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
-  bench-latency-bad
+  check-bist-svf-bad check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
+  check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad bench-latency-bad
 
 $(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
 $(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))
@@ -168,17 +168,28 @@ SCAN_DIR := $(CHECKS_DIR)/scan_shift
 SCAN_SLICE_NETLIST ?= $(SLICE_NETLIST)
 SCAN_TOP_NETLIST ?= $(TOP_NETLIST)
 
-# Arguments: run folder, level, bench, netlists
-scan_shift_run = ( dir=$(1); mkdir -p $$dir; rm -f $$dir/chains.*; \
-  $(PYTHON) scripts/scan_chains.py --top $(2) --plusargs $$dir/chains.args --json $$dir/chains.json $(4) \
-    > $$dir/chains.log 2>&1; status=$$?; sed 's/^/  /' $$dir/chains.log; \
-  [ $$status -eq 0 ] || { echo "$(3): FAILED, the chains of $(4) cannot be traced"; exit 1; }; \
-  $(call simulation_run,$$dir,$(4) $(SRAM_MODELS) scripts/sim/scan_shift_checker.sv scripts/sim/$(3).sv,$(3),$$dir/chains.args,SCAN SHIFT PASS,^chain [0-9]+: length) )
+# The committed chain file must list every chain of the netlist in its order.
+# The bench takes the lengths and inversions from that file and reads every
+# flop that it lists. A file that differs from the netlist is simulated all
+# the same, and fails.
+SCAN_CHAIN_FILE := doc/scan_chains.txt
+
+# Arguments: run folder, level, bench, netlists, chain file
+scan_shift_run = ( dir=$(1); mkdir -p $$dir; rm -f $$dir/chains.* $$dir/scan_order.*; \
+  $(PYTHON) scripts/scan_chains.py --top $(2) --chain-file $(5) --bench $(3) --probes $$dir \
+    --plusargs $$dir/chains.args --json $$dir/chains.json $(4) > $$dir/chains.log 2>&1; traced=$$?; \
+  sed 's/^/  /' $$dir/chains.log; \
+  [ -f $$dir/chains.args ] || { echo "$(3): FAILED, the chains of $(4) cannot be traced or $(5) read"; exit 1; }; \
+  $(call simulation_run,$$dir,$(4) $(SRAM_MODELS) scripts/sim/scan_shift_checker.sv scripts/sim/$(3).sv,$(3),$$dir/chains.args,SCAN SHIFT PASS,^(chain [0-9]+: length|order:)); \
+  simulated=$$?; \
+  [ $$traced -eq 0 ] || echo "$(3): FAILED, the chains of $(4) do not match $(5)"; \
+  [ $$traced -eq 0 ] && [ $$simulated -eq 0 ] )
 
 check-scan-shift: $(KIT_MODELS)
 	@status=0; \
-	$(call scan_shift_run,$(SCAN_DIR)/aec_slice,aec_slice,scan_shift_slice_tb,$(SCAN_SLICE_NETLIST)) || status=1; \
-	$(call scan_shift_run,$(SCAN_DIR)/aec_top,aec_top,scan_shift_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)) \
+	$(call scan_shift_run,$(SCAN_DIR)/aec_slice,aec_slice,scan_shift_slice_tb,$(SCAN_SLICE_NETLIST),$(SCAN_CHAIN_FILE)) \
+	  || status=1; \
+	$(call scan_shift_run,$(SCAN_DIR)/aec_top,aec_top,scan_shift_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$(SCAN_CHAIN_FILE)) \
 	  || status=1; \
 	exit $$status
 
@@ -186,30 +197,127 @@ check-scan-shift-bad: $(KIT_MODELS)
 	@mkdir -p $(SCAN_DIR)/bad
 	@$(PYTHON) scripts/plant_fault.py --top aec_slice --fault tests/cases/scan_shift_bad/fault $(SCAN_SLICE_NETLIST) \
 	  $(SCAN_DIR)/bad/aec_slice.v
-	@if $(call scan_shift_run,$(SCAN_DIR)/bad,aec_slice,scan_shift_slice_tb,$(SCAN_DIR)/bad/aec_slice.v); then \
+	@if $(call scan_shift_run,$(SCAN_DIR)/bad,aec_slice,scan_shift_slice_tb,$(SCAN_DIR)/bad/aec_slice.v,$(SCAN_CHAIN_FILE)); then \
 	  echo "check-scan-shift-bad: the bad netlist passed"; exit 1; \
 	fi
 	@grep -q 'did not leave after' $(SCAN_DIR)/bad/sim.log || { echo "check-scan-shift-bad: no chain failed to shift"; exit 1; }
 	@echo "check-scan-shift-bad: failed as expected"
 
+# SCAN CHAIN FILE
+# Generated from the routed netlists of both levels with the tables of the
+# scan description, and committed. The check fails when either differs from
+# what the current build gives.
+SCAN_CHAIN_NETLISTS = $(TOP_NETLIST) $(SLICE_NETLIST)
+SCAN_DOC := doc/scan.rst
+SCAN_CHAINS_BAD := tests/cases/scan_chains_bad
+
+# Arguments: folder for the chain file and the description
+scan_chain_files = $(PYTHON) scripts/scan_chains.py --top aec_top --write $(1)/scan_chains.txt $(SCAN_CHAIN_NETLISTS) \
+  && $(PYTHON) scripts/scan_tables.py --chain-file $(1)/scan_chains.txt --document $(SCAN_DOC) --out $(1)/scan.rst
+
+# Arguments: chain file to judge, log
+scan_chain_file_check = ( dir=$(CHECKS_DIR)/scan_chains; mkdir -p $$dir/fresh; \
+  { $(call scan_chain_files,$$dir/fresh); } > $(2) 2>&1 || { cat $(2); echo "check-scan-chain-file: FAILED, no chain file"; exit 1; }; \
+  status=0; \
+  if ! cmp -s $$dir/fresh/scan_chains.txt $(1); then \
+    echo "FAIL chain file: $(1) differs from the chains of $(SCAN_CHAIN_NETLISTS)" | tee -a $(2); \
+    diff $(1) $$dir/fresh/scan_chains.txt | head -6 | sed 's/^/  /'; status=1; \
+  fi; \
+  if ! cmp -s $$dir/fresh/scan.rst $(SCAN_DOC); then \
+    echo "FAIL scan tables: the tables of $(SCAN_DOC) differ from the chains" | tee -a $(2); \
+    diff $(SCAN_DOC) $$dir/fresh/scan.rst | head -6 | sed 's/^/  /'; status=1; \
+  fi; \
+  [ $$status -eq 0 ] && echo "check-scan-chain-file: $(1) and the tables of $(SCAN_DOC) match the netlists" )
+
+scan-chain-file:
+	@mkdir -p $(CHECKS_DIR)/scan_chains/fresh
+	$(call scan_chain_files,$(CHECKS_DIR)/scan_chains/fresh)
+	cp $(CHECKS_DIR)/scan_chains/fresh/scan_chains.txt $(SCAN_CHAIN_FILE)
+	cp $(CHECKS_DIR)/scan_chains/fresh/scan.rst $(SCAN_DOC)
+
+check-scan-chain-file:
+	@$(call scan_chain_file_check,$(SCAN_CHAIN_FILE),$(CHECKS_DIR)/scan_chains/check.log)
+
+# The committed file with two neighbouring flops of slice chain 2 swapped
+$(CHECKS_DIR)/scan_chains/bad.txt: $(SCAN_CHAIN_FILE) $(SCAN_CHAINS_BAD)/swap.awk
+	@mkdir -p $(dir $@)
+	awk -f $(SCAN_CHAINS_BAD)/swap.awk $(SCAN_CHAIN_FILE) > $@
+
+check-scan-chain-file-bad: $(CHECKS_DIR)/scan_chains/bad.txt
+	@if $(call scan_chain_file_check,$<,$(CHECKS_DIR)/scan_chains/bad.log); then \
+	  echo "check-scan-chain-file-bad: the swapped file passed"; exit 1; \
+	fi
+	@grep -q '^FAIL chain file: ' $(CHECKS_DIR)/scan_chains/bad.log || { echo "check-scan-chain-file-bad: no difference found"; exit 1; }
+	@echo "check-scan-chain-file-bad: failed as expected"
+
+# The swap keeps every length, so the output of the chains is right. Both the
+# comparison with the netlist and the flops read in simulation must see it.
+check-scan-order-bad: $(KIT_MODELS) $(CHECKS_DIR)/scan_chains/bad.txt
+	@if $(call scan_shift_run,$(SCAN_DIR)/order_bad,aec_slice,scan_shift_slice_tb,$(SCAN_SLICE_NETLIST),$(CHECKS_DIR)/scan_chains/bad.txt); then \
+	  echo "check-scan-order-bad: the swapped file passed"; exit 1; \
+	fi
+	@grep -q '^FAIL chain 2: aec_slice element 100 ' $(SCAN_DIR)/order_bad/chains.log || \
+	  { echo "check-scan-order-bad: chain 2 did not fail at its element 100"; exit 1; }
+	@grep -q '^order: chain 2 flop 10[01] ' $(SCAN_DIR)/order_bad/sim.log || \
+	  { echo "check-scan-order-bad: the simulation did not find flops 100 and 101 of chain 2 out of order"; exit 1; }
+	@echo "check-scan-order-bad: failed as expected, in the comparison and in the simulation"
+
 # MEMORY BIST
+# The netlist plays the committed SVF, converted to one vector a tck cycle
 BIST_DIR := $(CHECKS_DIR)/bist_netlist
 BIST_TOP_NETLIST ?= $(TOP_NETLIST)
 BIST_SLICE_NETLIST ?= $(SLICE_NETLIST)
-BIST_BAD_MODEL := tests/cases/bist_netlist_bad/fakeram_256x128.sv
+BIST_SVF := doc/aec_bist.svf
+BIST_BAD := tests/cases/bist_netlist_bad
+SVF_BAD := tests/cases/bist_svf_bad
+
+bist-svf:
+	$(PYTHON) scripts/bist_svf.py
+
+check-bist-svf:
+	@$(PYTHON) scripts/bist_svf.py --check
+
+# Arguments: run folder, SRAM models, plusargs beyond the vectors
+bist_run = ( dir=$(1); mkdir -p $$dir; rm -f $$dir/vectors.txt; \
+  $(PYTHON) scripts/bist_svf.py --check | sed 's/^/  /' && [ $${PIPESTATUS[0]} -eq 0 ] && \
+  $(PYTHON) scripts/svf_vectors.py $(BIST_SVF) $$dir/vectors.txt | sed 's/^/  /' && [ $${PIPESTATUS[0]} -eq 0 ] || \
+    { echo "bist_netlist_tb: FAILED, no vectors from $(BIST_SVF)"; exit 1; }; \
+  printf '%s\n' +vectors=$$dir/vectors.txt $(3) > $$dir/plusargs; \
+  $(call simulation_run,$$dir,$(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(2) scripts/sim/bist_netlist_tb.sv,bist_netlist_tb,$$dir/plusargs,BIST NETLIST PASS,^(bist|svf|fault):) )
 
 check-bist-netlist: $(KIT_MODELS)
-	@$(call simulation_run,$(BIST_DIR)/good,$(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(SRAM_MODELS) \
-	  scripts/sim/bist_netlist_tb.sv,bist_netlist_tb,,BIST NETLIST PASS,^bist:)
+	@$(call bist_run,$(BIST_DIR)/good,$(SRAM_MODELS),)
 
-# The coefficient macros' model with one stuck bit
+# One stuck cell in the macro that the case names. The status read must
+# mismatch at that macro's FAIL bit and nowhere else.
 check-bist-netlist-bad: $(KIT_MODELS)
-	@if $(call simulation_run,$(BIST_DIR)/bad,$(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(BIST_BAD_MODEL) \
-	    $(filter-out %/fakeram_256x128.sv,$(SRAM_MODELS)) scripts/sim/bist_netlist_tb.sv,bist_netlist_tb,,BIST NETLIST PASS,^bist:); then \
+	@read slice instance < $(BIST_BAD)/fault; \
+	expected=$$($(PYTHON) scripts/bist_svf.py --locate $$slice $$instance) || exit 1; \
+	if $(call bist_run,$(BIST_DIR)/bad,$(BIST_BAD)/fakeram_256x64.sv $(filter-out %/fakeram_256x64.sv,$(SRAM_MODELS)),+fault_macro=dut.u_slice$$slice.$$instance.u_macro); then \
 	  echo "check-bist-netlist-bad: the faulty macro passed"; exit 1; \
+	fi; \
+	log=$(BIST_DIR)/bad/sim.log; \
+	[ "$$(grep -c '^fault: ' $$log)" = 1 ] || { echo "check-bist-netlist-bad: the fault is not in exactly one macro"; exit 1; }; \
+	found=$$(grep '^svf: mismatch' $$log | grep -o 'line [0-9]* bit [0-9]*' | tr '\n' ' ' | sed 's/ $$//'); \
+	[ "$$found" = "$$expected" ] || { echo "check-bist-netlist-bad: mismatches at '$$found', only at '$$expected' expected"; exit 1; }; \
+	echo "check-bist-netlist-bad: failed as expected, only at $$expected (slice $$slice, $$instance)"
+
+# A map with two macros swapped, and an SVF with a value wider than its scan
+check-bist-svf-bad:
+	@mkdir -p $(CHECKS_DIR)/bist_svf
+	@sed -f $(SVF_BAD)/map.sed scripts/bist_map.toml > $(CHECKS_DIR)/bist_svf/map.toml
+	@if $(PYTHON) scripts/bist_svf.py --map $(CHECKS_DIR)/bist_svf/map.toml --check > $(CHECKS_DIR)/bist_svf/map.log 2>&1; then \
+	  echo "check-bist-svf-bad: the swapped macros passed"; exit 1; \
 	fi
-	@grep -q 'FAIL bits 000111111' $(BIST_DIR)/bad/sim.log || { echo "check-bist-netlist-bad: no coefficient macro failed"; exit 1; }
-	@echo "check-bist-netlist-bad: failed as expected"
+	@grep -q -F -f $(SVF_BAD)/map_failure $(CHECKS_DIR)/bist_svf/map.log || \
+	  { cat $(CHECKS_DIR)/bist_svf/map.log; echo "check-bist-svf-bad: the map failed, but not on the swap"; exit 1; }
+	@if $(PYTHON) scripts/svf_vectors.py $(SVF_BAD)/wide.svf $(CHECKS_DIR)/bist_svf/vectors.txt > $(CHECKS_DIR)/bist_svf/svf.log 2>&1; then \
+	  echo "check-bist-svf-bad: the wide value passed"; exit 1; \
+	fi
+	@grep -q -F -f $(SVF_BAD)/svf_failure $(CHECKS_DIR)/bist_svf/svf.log || \
+	  { cat $(CHECKS_DIR)/bist_svf/svf.log; echo "check-bist-svf-bad: the SVF failed, but not on the wide value"; exit 1; }
+	@sed 's/^/  /' $(CHECKS_DIR)/bist_svf/map.log $(CHECKS_DIR)/bist_svf/svf.log
+	@echo "check-bist-svf-bad: failed as expected"
 
 # FOUR-STATE RESET
 XRESET_DIR := $(CHECKS_DIR)/xreset

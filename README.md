@@ -77,8 +77,8 @@ Open:
   resets to BYPASS although it has an IDCODE register (S8, as planned), the
   frame latency leaves 2.7% of margin, the fakeram macros have no layout and
   typical-only timing views, mutant survivors that change nothing at any
-  port remain, and the four SRAM wrappers, the RTL's reset-armed assertions
-  and the two levels' route scripts repeat each other nearly line for line
+  port remain, and the four SRAM wrappers and the RTL's reset-armed
+  assertions repeat each other nearly line for line
 
 ## RTL freeze
 
@@ -106,6 +106,8 @@ builds both levels from a clean checkout to GDS and runs the whole sign-off
 of each level and the project's own checks (`make checks`, described in the
 note Project checks). Make `build/` a link to a folder outside the checkout
 before a long run.
+
+`make handoff HANDOFF_RUN=N` writes the integration set of the final layouts to `build/handoff/` and checks it (see the integration notes, Hand-off files).
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD and KLayout, Python 3 with NumPy, and the four team tools described in
