@@ -8,7 +8,7 @@ export FLOW_HOME
 PYTHON ?= python3
 
 KIT_MODELS := $(CHECKS_DIR)/models/asap7_cells.v
-SRAM_MODELS := $(addprefix tb/models/,fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_256x32.sv)
+SRAM_MODELS := $(addprefix tb/models/,aec_sram_fault.sv fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_256x32.sv)
 RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS)
 SLICE_NETLIST = build/aec_slice/$(SLICE_STAGE)/aec_slice.v
 TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
@@ -18,14 +18,14 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
   bist-svf check-bist-svf check-bist-svf-bad check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad \
   check-shift-power check-shift-power-bad \
   bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks \
-  scan-chain-file check-scan-chain-file check-scan-chain-file-bad check-scan-order-bad
+  scan-chain-file check-scan-chain-file check-scan-chain-file-bad check-scan-order-bad bench-latency-bad
 
 checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-svf check-bist-netlist check-xreset \
   check-shift-power check-bump-sources check-ir-top check-scan-chain-file check-pin-order
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
   check-bist-svf-bad check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
-  check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad
+  check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad bench-latency-bad
 
 $(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
 $(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))
@@ -421,3 +421,17 @@ lint-checks:
 	  scripts/sim/scan_shift_checker.sv scripts/sim/scan_shift_top_tb.sv
 	$(LINT_VERILATOR) --top-module bist_netlist_tb $(call design_rtl,aec_top) $(RTL_MODELS) scripts/sim/bist_netlist_tb.sv
 	$(LINT_VERILATOR) --top-module xreset_slice_tb $(call design_rtl,aec_slice) $(RTL_MODELS) $(XRESET_BENCH)
+
+# FRAME LATENCY
+# Every bench run checks each frame's latency. The bad input lowers the limit under what the rounding
+# run measures, and the run must then fail on a frame.
+LATENCY_BAD := tests/cases/latency_bad/plusargs
+
+bench-latency-bad: $(BENCH_DIR)/obj/aec_tb
+	@test -s $(LATENCY_BAD) || { echo "bench-latency-bad: no $(LATENCY_BAD)"; exit 1; }
+	@./$(BENCH_DIR)/obj/aec_tb $$(cat $(LATENCY_BAD)) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/latency_bad.log 2>&1 || true
+	@if grep -q '^BENCH PASS' $(BENCH_DIR)/latency_bad.log; then echo "bench-latency-bad: the run passed"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(BENCH_DIR)/latency_bad.log || { echo "bench-latency-bad: the run gave no verdict"; exit 1; }
+	@grep -m 1 -E 'frame [0-9]+ took [0-9]+ cycles' $(BENCH_DIR)/latency_bad.log \
+	  || { echo "bench-latency-bad: the run failed, but not on a frame's latency"; exit 1; }
+	@echo "bench-latency-bad: failed as expected"
