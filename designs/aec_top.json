@@ -90,7 +90,8 @@
       "+test=decorr",
       "+test=adapt_off",
       "+test=rounding",
-      "+test=mic_lead"
+      "+test=mic_lead",
+      "+test=short_mic"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,6 +92,22 @@ def case_framing():
     return TopCase(mic_words, ref_words, registers)
 
 
+def case_short_mic():
+    """Two full frames, then a microphone frame that ends on its first word."""
+    refs = speech(9, 3)
+    registers = [Registers()] * (len(refs) - LEAD)
+    ref_words = stimulus.stream(refs[LEAD:])
+
+    source = stimulus.Source(9)
+    path = stimulus.echo_path(source)
+    playback = refs[:LEAD] + stimulus.playback_of(ref_words, registers)
+    mics = stimulus.microphones(source, playback, path, NOISE)[LEAD:]
+    mic_frames = [stimulus.stream([frame]) for frame in mics]
+    mic_frames[2] = [(1, mic_frames[2][0][1])]
+    mic_words = [word for frame in mic_frames for word in frame]
+    return TopCase(mic_words, ref_words, registers)
+
+
 def junk(source, count):
     """Words past a long frame's 256th (64th), discarded up to and including the one with last."""
     words = [(0, stimulus.word(*source.complex_normal(8000))) for _ in range(count)]
@@ -194,6 +210,7 @@ TOP_CASES = {
     'fullscale': case_fullscale,
     'decorr_sweep': case_decorr_sweep,
     'framing': case_framing,
+    'short_mic': case_short_mic,
     'regs_change': case_regs_change,
     'adapt_off': case_adapt_off,
     'decorr_off': case_decorr_off,

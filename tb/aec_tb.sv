@@ -1538,6 +1538,38 @@ module aec_tb;
     finish_case("mic_lead");
   endtask
 
+  // SHORT MICROPHONE FRAME
+
+  // Slice 7 starts frame 0 well after the others, and a single-word microphone frame arrives as
+  // the last input while every slice holds two frames
+  task automatic run_short_mic();
+    int last_input;
+    int latency;
+    load_case("short_mic");
+    write_case_registers();
+    settle(100);
+    restart_traffic(mic_frame_start[0] + 224, ref_frame_start[2]);
+    enter_phase("short_mic: slices out of step");
+    wait_sources();
+    settle(4000);
+    release_sources(2, 3);
+    wait_sources();
+    settle(16);
+    enter_phase("short_mic: single-word frame last");
+    release_sources(3, 3);
+    wait (mic_frames_done >= 3);
+    wait_delivered(case_mic_frames, case_ref_frames);
+    for (int frame = 0; frame < case_mic_frames; frame++) begin
+      last_input = mic_frame_end[frame] > ref_frame_end[frame] ? mic_frame_end[frame] : ref_frame_end[frame];
+      latency = mic_out_end[frame] - last_input;
+      $display("short_mic: frame %0d latency %0d cycles", frame, latency);
+      if (latency > FRAME_LIMIT)
+        fail($sformatf("frame %0d left %0d cycles after its last input, more than %0d", frame, latency,
+                       FRAME_LIMIT));
+    end
+    finish_case("short_mic");
+  endtask
+
   // TEST SELECTION
 
   initial begin : main
@@ -1563,6 +1595,7 @@ module aec_tb;
       "rounding": run_rounding();
       "adapt_off": run_adapt_off();
       "mic_lead": run_mic_lead();
+      "short_mic": run_short_mic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
