@@ -144,7 +144,12 @@ module aec_router (
   assign hold_target_now = hold_active ? hold_target
                          : (mic_ahead[mic_step] ? mic_started_next : ref_started_next);
 
-  assign mic_start_allowed = !(hold_inputs && mic_held);
+  // A microphone frame begins only when every slice has room for it, so that
+  // its later words and the padding of a short frame never wait for a credit
+  // after the last input. The credits are seen about 2c + 6 cycles late for
+  // column c, well inside the 26 cycles that the previous frame's word 224
+  // has passed the router by, so every slice has counted that frame.
+  assign mic_start_allowed = !(hold_inputs && mic_held) && (&slice_mic_ready);
   assign ref_start_allowed = ref_in_reach[ref_step] && !(hold_inputs && ref_held);
 
   always_ff @(posedge clk) begin
@@ -223,6 +228,18 @@ module aec_router (
         smp_valid <= '0;
     end
   end
+
+  // Once a microphone frame has begun, a word at a slice boundary always finds its credit
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      reset_seen <= 1'b1;
+
+  mic_credit_in_frame: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(mic_valid && mic_pos != 8'd0 && mic_pos[4:0] == 5'd0 && !slice_mic_ready[mic_slice]));
+`endif
 
   always_ff @(posedge clk) begin
     smp_ref <= ref_take;
