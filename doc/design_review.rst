@@ -269,3 +269,18 @@ Second set of cases
      - low
      - The scan inputs count from tck.
      - Sign-off constrained and slack at the top (run 09).
+   * - S14
+     - A microphone frame that ends early is taken at once, because the port
+       holds the first five words of a frame without any credit and the last
+       word needs only the credit of its own slice. Its padding then waited
+       for the later slices, so a one-word frame that arrived while the
+       slices held two frames left 35,283 cycles after its last input, over
+       the 20,000-cycle limit. Found by the frame latency derivation.
+     - high
+     - The microphone port takes word 0 of a frame only when every slice has
+       room for the frame, so no word or padding waits for a credit after
+       the last input. The derived worst case becomes 19,984 cycles. An RTL
+       change after the freeze, with this row as its reason.
+     - Bench run ``short_mic``: slice 7 about 4,000 cycles behind the
+       others, then a one-word microphone frame last. It fails on the old
+       RTL (35,283) and passes with the fix (19,437).

@@ -73,6 +73,10 @@ Flow control.
   (two microphone frames). While a microphone word cannot be placed, only
   mic_in_ready falls; reference words keep moving, so a leading microphone
   stream never blocks the reference stream.
+* mic_in_ready stays low at word 0 of microphone frame k until every slice has
+  finished frame k - 2. Once word 0 is taken, the rest of the frame, and the
+  padding of a short frame, is placed without waiting for the slices, so a
+  short frame meets the specification's latency limit like a full one.
 * Backpressure on mic_out never reaches mic_in, ref_in or ref_out. Each output
   frame is kept or dropped whole when its first input word enters; it is kept
   when fewer than two earlier kept frames are still undelivered. A dropped frame

@@ -257,9 +257,12 @@ merger              339     from slice 0's filter end to the frame's last word
 The steps wait for each other as follows:
 
 * A slice starts a frame when the frame is complete in it and the previous
-  frame is finished. It holds two microphone frames, so the microphone words
-  of frame n enter slice s only after slice s has finished frame n-2. The
-  reference stream may lead by one frame (interface, section "Audio streams").
+  frame is finished. It holds two microphone frames. The microphone port
+  takes word 0 of frame n only when every slice has finished frame n-2, so no
+  word of a frame, padding included, waits for a credit once word 0 is in.
+  The credit of a slice in spine column c reaches the port c + 2 cycles after
+  that slice starts frame n-1. The reference stream may lead by one frame
+  (interface, section "Audio streams").
 * The errors of a frame are complete when its filter phase ends. The merger
   then requests slices 0 to 7 in turn, each only after the previous slice's 32
   words are in its FIFO. A slice in spine column c (slice k is in column k mod
@@ -296,15 +299,19 @@ left (39 + 2c cycles each), which outweighs its smaller G (8 reference words or
 ================================================ ============ ============
 last input of frame n                            G            L, X = 0
 ================================================ ============ ============
-microphone word 255, reference leading           at least 251 at most 19,479
+microphone word 255, reference leading           at least 257 at most 19,473
+microphone frame cut short to its first word     2            19,728
 reference word 63, microphone leading            107          19,623
 reference frame cut short to its first word      44           19,686
 ================================================ ============ ============
 
-* Microphone last. The microphone words of frame n reach slice 0 only after it
-  finishes frame n-2, which is also when frame n-1 starts there. All 256 words
-  must then pass the router, and the port runs at most five words ahead of it
-  (the input FIFO and the framer), so G is at least 251.
+* Microphone last. Word 0 of frame n enters the port only after every slice
+  has finished frame n-2, at the earliest 2 cycles after slice 0 starts frame
+  n-1. All 256 words must then pass the port, so G is at least 257.
+* Short microphone frame. A frame that ends on its first word has G = 2 when
+  slice 0 is the last slice to free its credit. Its padding is made inside
+  the core and enters the slices within about 260 cycles, long before they
+  finish frame n-1.
 * Reference last. The microphone may lead by two frames, so both microphone
   frames can wait in the slices while the reference stream is behind. Slice 0
   starts frame n-1 13 cycles after the port takes reference word 7, and 56
@@ -318,10 +325,11 @@ reference frame cut short to its first word      44           19,686
   the port can run up to 13 words ahead (input FIFO 4, framer 1, decorrelator
   8) instead of the 7 in flight at full rate. This shortens G by at most 6.
 
-With X = 256 and such a stall the latency is at most 19,686 + 6 + 256 = 19,948
-cycles, 52 cycles (0.26%) inside the limit. With both frames of full length it
-is at most 19,885 (0.6%). These bounds need the microphone frame at full
-length. A short microphone frame is the exception described below.
+A microphone frame cut short to its first word sets the worst case. With
+X = 256 its latency is at most 19,728 + 256 = 19,984 cycles, 16 cycles (0.08%)
+inside the limit. With the microphone frame at full length and a stalled short
+reference frame last, it is at most 19,686 + 6 + 256 = 19,948 (0.26%), and with
+both frames at full length 19,885 (0.6%).
 
 The other conditions change this as follows:
 
@@ -352,40 +360,41 @@ frame n waits for. A kept frame finds at most one earlier kept frame
 undelivered, so only one frame's reads can meet those loads, and the 16,168
 already holds them.
 
-A short microphone frame does not meet the limit. Its last word needs a credit
-only from the slice that the word goes to, and the port takes the first five
-words of a frame without any credit. The padding for the later slices waits for
-their credits. If the slices are out of step, for example after an earlier
-frame arrived slowly, the frame therefore waits up to two periods in a later
-slice, and its latency grows with the step between the slices up to about
-35,000 cycles. The limit holds for every frame of full length. This case is
-open.
-
 The derivation matches the testbench:
 
 ============ ======== =========================================== ======= ========
 run          frame    last input                                  derived measured
 ============ ======== =========================================== ======= ========
 workload     0        microphone, slices idle                             3,319
-workload     2 to 4   microphone, reference frame n+1 interleaved 19,410  19,410
-workload     5        microphone                                  19,450  19,450
+workload     2        microphone                                  19,244  19,244
+workload     3        microphone                                  19,276  19,276
+workload     4        microphone                                  19,308  19,308
+workload     5        microphone                                  19,344  19,344
 mic_lead     3        reference, one idle source cycle            19,622  19,622
+short_mic    2        microphone frame of one word, slice 7 last  19,437  19,437
 ============ ======== =========================================== ======= ========
 
 In the workload run slice 3 sets the latency. Slices 0 to 3 meet the merger's
-read in their first group load and slices 4 to 7 do not, so slice 3 starts
-frame 5 last. From slice 3 the merger takes 3 + 3 + 213 = 219 cycles, and G
-counted from slice 3's start of frame 4 is 160, which gives
-16,168 + 3,223 + 219 - 160 = 19,450. For frames 2 to 4 G is 200, because the
-router alternates the microphone words with the next reference frame. In the
-mic_lead run the source leaves one idle cycle between the two reference
-frames, so G is 108.
+read in their first group load and slices 4 to 7 do not, so slice 3 falls 32
+cycles behind slices 4 to 7 in every period. From slice 3 the merger takes
+3 + 3 + 213 = 219 cycles. Slice 7 frees its credit last, and the port takes
+word 255 about 260 cycles after slice 7 starts frame n-1. Counted from slice
+3's start of frame n-1, G is 366, 334, 302 and 266 for frames 2 to 5, which
+gives 16,168 + 3,223 + 219 - G. In the mic_lead run the source leaves one idle
+cycle between the two reference frames, so G is 108.
 
-The bench prints the latency only for the workload run (19,450), so the
-mic_lead figure and the values of G were read from the same runs at the ports
-and at the slices' sequencers. No bench run has a short reference frame as the
-last input, a stall of the reference words ahead of the router, or capture of
-the next frame against the merger's reads.
+In the short_mic run slice 7 starts frame 0 about 4,000 cycles after the
+other slices, so it frees its credit for frame 2 last. The port takes the
+single word 5 cycles after slice 7 starts frame 1. From slice 7 the merger
+takes 3 + 3 + 45 = 51 cycles, which gives 16,168 + 3,223 + 51 - 5 = 19,437.
+
+The bench prints the latency for the workload run (19,344 at most) and for
+every frame of the short_mic run. The mic_lead figure and the values of G were
+read from the same runs at the ports and at the slices' sequencers. No bench
+run has a short reference frame as the last input, a stall of the reference
+words ahead of the router, capture of the next frame against the merger's
+reads, or a short microphone frame that waits for slice 0's credit, so the
+worst case of 19,984 is derived and not measured.
 
 Top level
 ---------

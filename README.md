@@ -29,7 +29,7 @@ testbench).
 | hold at FF | slack >= 0 | slice +5.9 ps; top +7.0 ps (sign-off) | 09 |
 | flat timing across the hierarchy | slack >= 0, every mode, SS and FF | setup +22.6 ps, hold +5.3 ps | 09 |
 | frame period, back-to-back input | 20,000 cycles | 16,168 | bench |
-| frame latency | 20,000 cycles | 19,450 | bench |
+| frame latency | 20,000 cycles | 19,344 | bench |
 | slice size (LANES 1) | planned 26,000 cells | 45,634 routed | 08 |
 | top size | planned 16,000 cells | 36,697 routed, hold buffers included | 08 |
 | slice outline and utilization | 3:1, 53% | 315.90 x 105.30 um, 52.7% | 08 |
@@ -75,8 +75,9 @@ Open:
   the locked figures (pending row `locked_cells`)
 - known weaknesses, listed in the design review and the run records: the TAP
   resets to BYPASS although it has an IDCODE register (S8, as planned), the
-  frame latency leaves 2.7% of margin, the fakeram macros have no layout and
-  typical-only timing views, mutant survivors that change nothing at any
+  derived worst-case frame latency leaves 16 cycles (0.08%) of margin, the
+  fakeram macros have no layout and typical-only timing views, mutant
+  survivors that change nothing at any
   port remain, and the four SRAM wrappers and the RTL's reset-armed
   assertions repeat each other nearly line for line
 
@@ -87,7 +88,8 @@ changes that the sign-off runs called for (review findings S11 and S12). The
 floorplan at 53% gives a slice of 315.90 x 105.30 um and a die of
 1415.88 x 235.98 um (run 08); the specification, section Outlines and RTL
 freeze, holds them. From here an RTL change needs a reason from a report, a
-review finding or a failing test.
+review finding or a failing test. The router's rule for the start of a
+microphone frame has changed since, for review finding S14.
 
 ## Building and testing
 
