@@ -1558,6 +1558,8 @@ module aec_tb;
     enter_phase("short_mic: single-word frame last");
     release_sources(3, 3);
     wait (mic_frames_done >= 3);
+    if (mic_frame_end[2] <= ref_frame_end[2])
+      fail("the single-word microphone frame was not the last input");
     wait_delivered(case_mic_frames, case_ref_frames);
     for (int frame = 0; frame < case_mic_frames; frame++) begin
       last_input = mic_frame_end[frame] > ref_frame_end[frame] ? mic_frame_end[frame] : ref_frame_end[frame];
