@@ -144,11 +144,10 @@ module aec_router (
   assign hold_target_now = hold_active ? hold_target
                          : (mic_ahead[mic_step] ? mic_started_next : ref_started_next);
 
-  // A microphone frame begins only when every slice has room for it, so that
-  // its later words and the padding of a short frame never wait for a credit
-  // after the last input. The credits are seen about 2c + 6 cycles late for
-  // column c, well inside the 26 cycles that the previous frame's word 224
-  // has passed the router by, so every slice has counted that frame.
+  // A microphone frame begins only when every slice has room for it, so no
+  // word or padding of a short frame waits for a credit after the last input.
+  // The credits arrive up to 2c + 6 cycles late, well within the 26 cycles
+  // since the previous frame's word 224 passed, so they already count it.
   assign mic_start_allowed = !(hold_inputs && mic_held) && (&slice_mic_ready);
   assign ref_start_allowed = ref_in_reach[ref_step] && !(hold_inputs && ref_held);
 
