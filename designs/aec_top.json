@@ -90,8 +90,7 @@
       "+test=decorr",
       "+test=adapt_off",
       "+test=rounding",
-      "+test=mic_lead",
-      "+test=short_mic"
+      "+test=mic_lead"
     ]
   },
   "spec": "doc/spec.rst",

@@ -281,6 +281,7 @@ Second set of cases
        room for the frame, so no word or padding waits for a credit after
        the last input. The derived worst case becomes 19,984 cycles. An RTL
        change after the freeze, with this row as its reason.
-     - Bench run ``short_mic``: slice 7 about 4,000 cycles behind the
-       others, then a one-word microphone frame last. It fails on the old
-       RTL (35,283) and passes with the fix (19,437).
+     - Bench run ``mic_lead``, second part (case ``short_mic``): slice 7
+       about 4,000 cycles behind the others, then a one-word microphone
+       frame last. It fails on the old RTL (35,283) and passes with the fix
+       (19,437).

@@ -371,7 +371,7 @@ workload     3        microphone                                  19,276  19,276
 workload     4        microphone                                  19,308  19,308
 workload     5        microphone                                  19,344  19,344
 mic_lead     3        reference, one idle source cycle            19,622  19,622
-short_mic    2        microphone frame of one word, slice 7 last  19,437  19,437
+mic_lead     2 (b)    microphone frame of one word, slice 7 last  19,437  19,437
 ============ ======== =========================================== ======= ========
 
 In the workload run slice 3 sets the latency. Slices 0 to 3 meet the merger's
@@ -383,14 +383,16 @@ word 255 about 260 cycles after slice 7 starts frame n-1. Counted from slice
 gives 16,168 + 3,223 + 219 - G. In the mic_lead run the source leaves one idle
 cycle between the two reference frames, so G is 108.
 
-In the short_mic run slice 7 starts frame 0 about 4,000 cycles after the
+The mic_lead run then resets the core and plays the short_mic case (b in the
+table above). Slice 7 starts frame 0 about 4,000 cycles after the
 other slices, so it frees its credit for frame 2 last. The port takes the
 single word 5 cycles after slice 7 starts frame 1. From slice 7 the merger
 takes 3 + 3 + 45 = 51 cycles, which gives 16,168 + 3,223 + 51 - 5 = 19,437.
 
-The bench prints the latency for the workload run (19,344 at most) and for
-every frame of the short_mic run. The mic_lead figure and the values of G were
-read from the same runs at the ports and at the slices' sequencers. No bench
+Every bench run checks every frame's latency against 20,000 cycles and prints
+its worst frame (19,622 in the mic_lead run, 19,344 in the workload run). The
+values of G were read from the same runs at the ports and at the slices'
+sequencers. No bench
 run has a short reference frame as the last input, a stall of the reference
 words ahead of the router, capture of the next frame against the merger's
 reads, or a short microphone frame that waits for slice 0's credit, so the

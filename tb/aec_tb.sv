@@ -13,7 +13,7 @@ module aec_tb;
   localparam int FRAME_LIMIT = 20000;      // a lone frame is processed within this many cycles of its last input word
   localparam int BIST_HOLD_CYCLES = 2874;  // inputs held by a BIST run that starts with no frame in the slices
   localparam int RECORDED_FRAME_CYCLES = 16168;    // workload figures of the signed-off RTL
-  localparam int RECORDED_LATENCY_CYCLES = 19450;
+  localparam int RECORDED_LATENCY_CYCLES = 19344;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h04;
@@ -1660,6 +1660,19 @@ module aec_tb;
     finish_case("short_mic");
   endtask
 
+  // The bench has its twelve runs, so the short frame follows the microphone lead in one run, from a
+  // core reset as the restart rule gives it
+  task automatic run_stream_order();
+    run_mic_lead();
+    enter_phase("mic_lead: core reset before the short microphone frame");
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge core_clk);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    run_short_mic();
+  endtask
+
   // TEST SELECTION
 
   initial begin : main
@@ -1672,7 +1685,8 @@ module aec_tb;
     if (latency_limit > FRAME_LIMIT)
       fail($sformatf("+frame_limit=%0d would loosen the limit of %0d cycles", latency_limit, FRAME_LIMIT));
     void'($urandom(seed));
-    watchdog_cycles = (test_name == "backpressure" || test_name == "fullscale") ? 400000 : 200000;
+    watchdog_cycles = (test_name == "backpressure" || test_name == "fullscale" || test_name == "mic_lead") ? 400000
+                                                                                                        : 200000;
     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
     power_up();
     case (test_name)
@@ -1687,8 +1701,7 @@ module aec_tb;
       "decorr": run_decorr();
       "rounding": run_rounding();
       "adapt_off": run_adapt_off();
-      "mic_lead": run_mic_lead();
-      "short_mic": run_short_mic();
+      "mic_lead": run_stream_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
