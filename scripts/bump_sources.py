@@ -1,24 +1,11 @@
 #!/usr/bin/env python3
-"""Write the top's supply feed points for the sign-off drop check.
-
-The chip feeds aec_top through flip-chip bumps on its M9 mesh. Each rail has
-its bumps on a square grid of BUMP_PITCH, and VDD and VSS alternate along each
-bump row, half a pitch apart in x. A bump lands a pad of
-PAD_UM on the strap below it, so each bump becomes feed points along that
-strap, spread over the pad's length.
-
-The points are read off the routed DEF's M9 straps, so the file follows the
-floorplan. `--check` compares a committed file with what the DEF gives and
-fails when they differ or when a rail has no straps.
-
-Usage:
-  bump_sources.py --def build/aec_top/final/aec_top.def --out signoff/aec_top.power.toml
-  bump_sources.py --def ... --out ... --check
-"""
 import argparse
 import re
 import sys
 
+# Each rail's bumps lie on a square grid, VDD and VSS alternating along each
+# row half a pitch apart. A bump's pad lands on the M9 strap below it, so it
+# becomes feed points spread along that strap over the pad's length.
 BUMP_PITCH = 50.0
 PAD_UM = 16.0
 POINTS_PER_PAD = 5
@@ -111,7 +98,7 @@ def render(def_path, points):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Write the top's bump feed points from its routed DEF, or check a committed file")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--check", action="store_true")
@@ -122,6 +109,7 @@ def main():
     for rail in RAILS:
         bumps = len(points[rail]) // POINTS_PER_PAD
         print(f"bump_sources: {rail} {len(straps[rail])} straps, about {bumps} bumps, {len(points[rail])} feed points")
+    # A committed file that the DEF no longer gives is stale
     if args.check:
         try:
             committed = open(args.out).read()

@@ -1,14 +1,4 @@
-# Static drop of the routed top with each slice's current spread over the
-# vias that join the top's M7 straps to the slice's M6 supply pins. The
-# sign-off drop check puts a hardened block's whole current on one grid node,
-# which for a 59 mA slice is no picture of the chip. Everything else follows
-# that check: the top's own cells at the power of the sign-off's BIST run,
-# each slice at the power of its recorded sign-off run (runs/signoff.csv), the bumps of
-# signoff/aec_top.power.toml as the only sources, and the kit's sheet and via
-# resistances.
-#
-# Environment: NET (VDD or VSS), OUT (folder), SOURCES (feed points). Prints "PASS drop" or
-# "FAIL drop" and exits 1 on a miss or when an input is missing.
+# NET (VDD or VSS), OUT (folder) and SOURCES (feed points) come from the caller
 set net_name [expr {[info exists ::env(NET)] ? $::env(NET) : "VDD"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/checks/ir_top"}]
 set limit_pct 1.6
@@ -65,6 +55,7 @@ set_pdnsim_net_voltage -net VDD -voltage $volts
 set_pdnsim_net_voltage -net VSS -voltage 0
 
 # TOP CELLS
+# At the power of the top's sign-off BIST run, as the sign-off check takes them
 set handle [open $top_power]
 gets $handle
 set top_watts 0.0
@@ -83,9 +74,11 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # SLICES
-# Each slice's power goes on load cells, one at each via between a top M7
-# strap and the slice's M6 pins of this net, with its pin on that via's M6
-# footprint.
+# The sign-off drop check puts a hardened block's whole current on one grid
+# node, which for a 59 mA slice is no picture of the chip. Each slice's power
+# from its own sign-off run goes instead on load cells, one at each via
+# between a top M7 strap and the slice's M6 pins of this net, with its pin on
+# that via's M6 footprint.
 set handle [open $slice_record]
 set record [read $handle]
 close $handle
@@ -138,7 +131,7 @@ foreach slice [$block getInsts] {
 }
 
 # SOURCES
-# The net's own pins become plain wires, and the bump feed points its pins
+# The net's own pins become plain wires, and the bump feed points its only pins
 set wire [odb::dbSWire_create $net ROUTED]
 foreach port [$net getBTerms] {
   foreach bpin [$port getBPins] {
@@ -152,6 +145,7 @@ set port [lindex [$net getBTerms] 0]
 set bpin [odb::dbBPin_create $port]
 set handle [open $sources_file]
 set feeds 0
+set feed_points {}
 foreach line [split [read $handle] \n] {
   if {![regexp "^sources\\.$net_name = \\\[(.*)\\\]\$" $line -> body]} {
     continue
@@ -160,6 +154,7 @@ foreach line [split [read $handle] \n] {
     set cx [expr {round($x * 1000)}]
     set cy [expr {round($y * 1000)}]
     odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$cx - 100}] [expr {$cy - 100}] [expr {$cx + 100}] [expr {$cy + 100}]
+    lappend feed_points $x $y
     incr feeds
   }
 }
@@ -173,19 +168,72 @@ puts [format "NOTE inputs: top cells %.1f mW, slices %.1f mW, %d load cells, %d 
 
 # DROP
 analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
-set worst $volts
-set worst_at ""
+set nodes {}
 set handle [open $out/$net_name.voltage.csv]
 gets $handle
 while {[gets $handle line] >= 0} {
   lassign [split $line ,] inst terminal layer x y voltage
-  set drop [expr {$net_name eq "VDD" ? $volts - $voltage : $voltage}]
-  if {$worst_at eq "" || $drop > $worst} {
-    set worst $drop
-    set worst_at "$inst ($x, $y)"
+  if {![string is double -strict $voltage]} {
+    fail "unparsed line in $out/$net_name.voltage.csv: $line"
   }
+  lappend nodes [list [expr {$net_name eq "VDD" ? $volts - $voltage : $voltage}] $x $y $inst]
 }
 close $handle
+if {[llength $nodes] == 0} {
+  fail "$out/$net_name.voltage.csv has no node"
+}
+set nodes [lsort -real -decreasing -index 0 $nodes]
+lassign [lindex $nodes 0] worst x y inst
+set worst_at "$inst ($x, $y)"
+
+# MAP
+# Worst nodes with the distance to the nearest feed point, then the worst
+# drop in each 50 x 25 um tile, north row first
+set bin_x 50.0
+set bin_y 25.0
+set handle [open $out/$net_name.map.txt w]
+puts $handle "worst nodes of $net_name (mV, x um, y um, nearest feed point um)"
+foreach node [lrange $nodes 0 19] {
+  lassign $node drop x y inst
+  set nearest ""
+  foreach {feed_x feed_y} $feed_points {
+    set distance [expr {hypot($x - $feed_x, $y - $feed_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  puts $handle [format "%7.2f %9.2f %8.2f %7.1f  %s" [expr {$drop * 1e3}] $x $y $nearest $inst]
+}
+set columns 0
+set rows 0
+foreach node $nodes {
+  lassign $node drop x y
+  set key [expr {int($x / $bin_x)}],[expr {int($y / $bin_y)}]
+  if {![info exists tile($key)] || $drop > $tile($key)} {
+    set tile($key) $drop
+  }
+  set columns [expr {max($columns, int($x / $bin_x) + 1)}]
+  set rows [expr {max($rows, int($y / $bin_y) + 1)}]
+}
+puts $handle "\nworst drop (mV) in each [format %g $bin_x] x [format %g $bin_y] um tile, by tile origin (um)"
+for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
+  set text [format "%5.0f" [expr {$row * $bin_y}]]
+  for {set column 0} {$column < $columns} {incr column} {
+    if {[info exists tile($column,$row)]} {
+      append text [format " %4.1f" [expr {$tile($column,$row) * 1e3}]]
+    } else {
+      append text "    ."
+    }
+  }
+  puts $handle $text
+}
+set text "     "
+for {set column 0} {$column < $columns} {incr column} {
+  append text [format " %4.0f" [expr {$column * $bin_x}]]
+}
+puts $handle $text
+close $handle
+
 set pct [expr {100.0 * $worst / $volts}]
 set figure [format "%s %.3f%% (%.1f mV) at %s, limit %.1f%%" $net_name $pct [expr {$worst * 1e3}] $worst_at $limit_pct]
 if {$pct > $limit_pct} {
