@@ -246,14 +246,20 @@ M5          0.12        5.4         both      straps, crossing the SRAMs' M4 sup
 M6          0.288       5.4         both      straps, the slice's supply pins
 M7          0.544       10.8        top       straps over the whole die, landing on the
                                               slices' M6
-M8          1.6         25          top       mesh
+M8          1.6         21.6        top       mesh
 M9          1.6         25          top       mesh, the block's supply pins
 =========== =========== =========== ========= ==========================================
 
 The M9 straps run north to south over the full core height. Each rail has one
 every 25 um, and a VSS strap lies 3.2 um west of each VDD strap (57 of each
-in run 08). The drop is measured with the block fed from bumps at 50 um pitch
-for each rail, VDD and VSS offset by half a pitch in x and y, each bump
+in run 08). The M8 straps run east to west, a VSS and a VDD strap 3.2 um
+apart every 21.6 um (11 of each), so that the M7 straps get an M8 tie within
+10 um of both their ends. At a 25 um pitch the last VDD strap lay 18.5 um
+below the north end of the M7 straps, which then fed the upper slices' top
+M6 pins from one end only, and the top's drop peaked along that edge (run 10).
+
+The drop is measured with the block fed from bumps at 50 um pitch for each
+rail, VDD and VSS alternating along each row half a pitch apart, each bump
 landing a 16 um pad on an M9 strap of its own rail, so a bump lands on every
 other strap (``signoff/aec_top.power.toml``, generated from the routed DEF).
 The chip places the real bumps and must keep at least this density. A grid

@@ -66,7 +66,10 @@ set rail_width 0.018
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_straps {-width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0}
-set m8_straps {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0}
+# At a 25 um pitch the last VDD strap lay 18.5 um below the end of the M7
+# straps, which fed the upper slices' top M6 pins from one end only, and the
+# drop peaked there. At 21.6 um the last pair lies within 10 um of the ends.
+set m8_straps {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 set m9_straps {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0}
 # The stacked vias above M6 need wider cut pitches than the default arrays
 set m6_m7_cut_pitch 0.078
