@@ -217,10 +217,10 @@ Glitches and the capture cycles of a scan test are not estimated here.
 Top drop with spread slice current
 ----------------------------------
 
-The sign-off drop check puts a hardened block's whole current on the one
-grid node nearest its centre. For a slice that is 59 mA on one via, and the
-top then reads about 5% where the slices' centres lie, which is no picture of
-the chip. ``scripts/ir_top_spread.tcl`` stands in for it at the top: it runs
+The sign-off drop check draws a hardened block's whole current from one
+node on each of its supply pins, all at the block's centre. For a slice that
+is 59 mA from 19 nodes in one column, and the top then reads about 5% where
+the slices' centres lie, which is no picture of the chip. ``scripts/ir_top_spread.tcl`` stands in for it at the top: it runs
 the same solver on the routed top with the kit's sheet and via resistances,
 the top's own cells at the power of its sign-off BIST run, the bumps of
 ``signoff/aec_top.power.toml`` as the only sources, and each slice's recorded
@@ -233,10 +233,10 @@ die's corner.
 Supply feed points
 ------------------
 
-The top's drop check is fed where the chip's bumps land: each rail has its
-bumps on a 50 um grid, VDD and VSS offset by half a pitch in x and y, and
-each bump lands a 16 um pad on the M9 strap below it, given as five feed
-points along the strap. ``scripts/bump_sources.py`` writes them from the
+The top's drop check is fed where the chip's bumps land. Each rail has its
+bumps on a 50 um grid, VDD and VSS alternate along each row half a pitch
+apart, and each bump lands a 16 um pad on the M9 strap below it, given as
+five feed points along the strap. ``scripts/bump_sources.py`` writes them from the
 routed DEF's M9 straps into ``signoff/aec_top.power.toml``, which the top's
 configuration includes. ``check-bump-sources`` writes them again and fails
 when the committed file differs, so a new floorplan cannot leave stale feed
@@ -268,7 +268,7 @@ feed points        top   725 VDD and 700 VSS points match the M9 straps         
 shift power        slice shift 13.02 mW of logic against BIST 3.44 mW; drop at      pass
                          shift 0.211% (VDD), 0.229% (VSS), limit 0.8%
 shift power        top   BIST 337.0 mW against shift 144.5 mW in all                pass
-top drop, spread   top   VDD 1.576%, VSS 1.240% (limit 1.6%), 551 vias a slice      pass
+top drop, spread   top   VDD 0.756%, VSS 0.919% (limit 1.6%), run 10's M8 straps    pass
 ================== ===== ========================================================== ======
 
 Every bad input failed as expected, each run in this round on the builds of runs 08

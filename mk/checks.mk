@@ -276,8 +276,9 @@ check-bump-sources-bad:
 	@echo "check-bump-sources-bad: failed as expected"
 
 # TOP DROP WITH SPREAD SLICE CURRENT
-# Stands in for the sign-off drop check at the top, which puts each slice's
-# whole current on one node. Needs the top's sign-off power report.
+# Stands in for the sign-off drop check at the top, which draws each slice's
+# whole current from the middle of its supply pins. Needs the top's sign-off
+# power report.
 IR_TOP_DIR := $(CHECKS_DIR)/ir_top
 ir_top_run = ( mkdir -p $(IR_TOP_DIR); log=$(IR_TOP_DIR)/$(2).log; \
   NET=$(1) OUT=$(IR_TOP_DIR) $(3) $(OPENROAD_BATCH) scripts/ir_top_spread.tcl > $$log 2>&1; status=$$?; \

@@ -74,11 +74,12 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # SLICES
-# The sign-off drop check puts a hardened block's whole current on one grid
-# node, which for a 59 mA slice is no picture of the chip. Each slice's power
-# from its own sign-off run goes instead on load cells, one at each via
-# between a top M7 strap and the slice's M6 pins of this net, with its pin on
-# that via's M6 footprint.
+# The sign-off drop check draws a hardened block's whole current from one
+# node on each of its supply pins, all at the block's centre, which for a
+# 59 mA slice is no picture of the chip. Each slice's power from its own
+# sign-off run goes instead on load cells, one at each via between a top M7
+# strap and the slice's M6 pins of this net, with its pin on that via's M6
+# footprint.
 set handle [open $slice_record]
 set record [read $handle]
 close $handle
