@@ -283,10 +283,13 @@ aec_top   1.6%       from the bumps to the slices' M6 pins and the 11.2 mV
 sum       2.4%       from the bumps to every cell and macro        16.8 mV
 ========= ========== ============================================= ===========
 
-At 1.25 times nominal power the sum becomes 3%. The macros draw their given
-power in this analysis: 2.4 mW for each 256x128, 1.4 mW for the 256x64 and
-0.8 mW for each of the other two, which makes 17.4 mW a slice and 139.2 mW
-for the 72 macros. Sign-off takes the BIST power, with all slices running in
+At 1.25 times nominal power the sum becomes 3%. With the slice's 0.49% and
+the top's 0.756% (VDD) and 0.919% (VSS) the levels add to 1.25% and 1.41%
+at nominal power, or 1.56% and 1.76% at 1.25 times (run 10).
+
+The macros draw their given power in this analysis: 2.4 mW for each
+256x128, 1.4 mW for the 256x64 and 0.8 mW for each of the other two, which
+makes 17.4 mW a slice and 139.2 mW for the 72 macros. Sign-off takes the BIST power, with all slices running in
 parallel. Scan shift draws more logic power in a slice (13 mW against 3.5 mW)
 but far less in all, and its drop in the slice is 0.23% at the worst pattern
 (project checks, run 09).
@@ -294,10 +297,11 @@ but far less in all, and its drop in the slice is 0.23% at the worst pattern
 Open items
 ----------
 
-* The sign-off drop check at the top puts each slice's whole current on one
-  grid node and fails (about 5%); the project's own run with the current
-  spread over each slice's vias reads 1.58% (VDD) and 1.24% (VSS) against
-  1.6% (run 09). The chip's bump map must be at least as dense as the one
+* The sign-off drop check at the top draws each slice's whole current from
+  one node on each of its M6 supply pins, all at the slice's centre, and
+  fails (5.41% in run 09). The project's own run with the current spread
+  over each slice's vias reads 0.756% (VDD) and 0.919% (VSS) against 1.6%
+  (run 10). The chip's bump map must be at least as dense as the one
   assumed here.
 * The four fakeram macros have no layout, so their GDS cells are empty and
   their timing views are typical only (derated by 10%).

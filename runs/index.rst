@@ -150,3 +150,13 @@ produce the figure.
      - 0
      - 5,446
      - ``09-whole-signoff.rst``
+   * - 10
+     - aec_top
+     - M8 straps at 21.6 um, rebuilt to GDS (sign-off power, ir, grid, routing, slack)
+     - +36.3
+     - 0
+     - +6.4 (FF)
+     - 0
+     - \-
+     - 5,476
+     - ``10-top-grid.rst``

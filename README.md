@@ -38,7 +38,7 @@ testbench).
 | hold buffers | under 10% of cell area | slice 1.99%, top 6.63% | 09 |
 | slice clock taps at the top | matched within 20 ps at SS | 5.3 ps | 09 |
 | static IR drop, slice | 0.8% | 0.49% at BIST power (sign-off); 0.23% at shift power | 09 |
-| static IR drop, top | 1.6% | sign-off 5.41% (tool row); 1.58% with slice current spread | 09 |
+| static IR drop, top | 1.6% | sign-off 5.41% (tool row, run 09); 0.76% (VDD) and 0.92% (VSS) with slice current spread | 10 |
 | scan chains | 4 a level, within 5% of the mean | slice 2,099 to 2,100; top segments 1,677 to 1,679 | 09 |
 | memory BIST | every macro passes | 72 of 72 on the routed netlists | 09 |
 
@@ -62,11 +62,13 @@ Open:
 - top: its whole run ends SIGNOFF OPEN (28 checks pass, setup +22.9 ps,
   hold +7.0 ps, DRC and LVS clean); the one open item is the drop check
   below, so the top is not signed off
-- top drop: the sign-off drop check puts each hardened slice's whole current
-  on the one grid node nearest its centre and reads 5.41% (VDD) and 4.82% (VSS) against 1.6%
+- top drop: the sign-off drop check draws each hardened slice's whole
+  current from one node on each of its M6 supply pins, all at the slice's
+  centre, and read 5.41% (VDD) and 4.82% (VSS) against 1.6% in run 09
   (pending row `aec_top:ir`, a fault of the check). The project's own run
-  with each slice's current spread over its 551 supply vias reads 1.58%
-  (VDD) and 1.24% (VSS), which is within the limit with little margin.
+  with each slice's current spread over its supply vias reads 0.76% (VDD)
+  and 0.92% (VSS) on the M8 straps of run 10. The sign-off figure on that
+  grid is still to be taken in a whole run of both levels.
 - top mutants at a release: the top's mutant bar is met with the BIST fault
   bench (27 of 30 caught in the all draw), but a release counts only the main
   testbench, which catches 25 of 30 (bar 26) because it has no failing macro
