@@ -1,4 +1,4 @@
-# NET (VDD or VSS), OUT (folder) and SOURCES (feed points) come from the caller
+# SETTINGS
 set net_name [expr {[info exists ::env(NET)] ? $::env(NET) : "VDD"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/checks/ir_top"}]
 set limit_pct 1.6

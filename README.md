@@ -62,6 +62,9 @@ Open:
 - top: its whole run ends SIGNOFF OPEN (28 checks pass, setup +22.9 ps,
   hold +7.0 ps, DRC and LVS clean); the one open item is the drop check
   below, so the top is not signed off
+- top, run 10: the top was rebuilt with M8 straps at 21.6 um. Grid, routing
+  and slack pass on it (setup +36.3 ps, hold +6.4 ps), and it still needs a
+  whole sign-off run
 - top drop: the sign-off drop check draws each hardened slice's whole
   current from one node on each of its M6 supply pins, all at the slice's
   centre, and read 5.41% (VDD) and 4.82% (VSS) against 1.6% in run 09
