@@ -169,7 +169,11 @@ about the grid, so the pending row stays.
 What was not checked
 --------------------
 
-* The sign-off DRC had not finished when this record was written.
+* The sign-off DRC had checked 335 of its 682 windows when this record was
+  written, and its verdict is still to be read. Its markers so far fall in
+  the same rules as in the same windows of the previous top's DRC, which
+  passed. V7.M8.AUX.2, a rule whose markers are not judged, has 53,764
+  markers there against 39,444, from the added M7 to M8 vias.
 * LVS, equivalence, the gate-level benches, flat timing and the other
   project checks were not run on the new top.
 * The slice's drop was not run again. Its 0.49% is run 09's.
