@@ -237,14 +237,20 @@ M5          0.12        5.4         both      straps, crossing the SRAMs' M4 sup
 M6          0.288       5.4         both      straps, the slice's supply pins
 M7          0.544       10.8        top       straps over the whole die, landing on the
                                               slices' M6
-M8          1.6         25          top       mesh
+M8          1.6         21.6        top       mesh
 M9          1.6         25          top       mesh, the block's supply pins
 =========== =========== =========== ========= ==========================================
 
 The M9 straps run north to south over the full core height. Each rail has one
 every 25 um, and a VSS strap lies 3.2 um west of each VDD strap (57 of each
-in run 08). The drop is measured with the block fed from bumps at 50 um pitch
-for each rail, VDD and VSS offset by half a pitch in x and y, each bump
+in run 08). The M8 straps run east to west, a VSS and a VDD strap 3.2 um
+apart every 21.6 um (11 of each), so that the M7 straps get an M8 tie within
+10 um of both their ends. At a 25 um pitch the last VDD strap lay 18.5 um
+below the north end of the M7 straps, which then fed the upper slices' top
+M6 pins from one end only, and the top's drop peaked along that edge (run 10).
+
+The drop is measured with the block fed from bumps at 50 um pitch for each
+rail, VDD and VSS alternating along each row half a pitch apart, each bump
 landing a 16 um pad on an M9 strap of its own rail, so a bump lands on every
 other strap (``signoff/aec_top.power.toml``, generated from the routed DEF).
 The chip places the real bumps and must keep at least this density. A grid
@@ -268,10 +274,13 @@ aec_top   1.6%       from the bumps to the slices' M6 pins and the 11.2 mV
 sum       2.4%       from the bumps to every cell and macro        16.8 mV
 ========= ========== ============================================= ===========
 
-At 1.25 times nominal power the sum becomes 3%. The macros draw their given
-power in this analysis: 2.4 mW for each 256x128, 1.4 mW for the 256x64 and
-0.8 mW for each of the other two, which makes 17.4 mW a slice and 139.2 mW
-for the 72 macros. Sign-off takes the BIST power, with all slices running in
+At 1.25 times nominal power the sum becomes 3%. With the slice's 0.49% and
+the top's 0.756% (VDD) and 0.919% (VSS) the levels add to 1.25% and 1.41%
+at nominal power, or 1.56% and 1.76% at 1.25 times (run 10).
+
+The macros draw their given power in this analysis: 2.4 mW for each
+256x128, 1.4 mW for the 256x64 and 0.8 mW for each of the other two, which
+makes 17.4 mW a slice and 139.2 mW for the 72 macros. Sign-off takes the BIST power, with all slices running in
 parallel. Scan shift draws more logic power in a slice (13 mW against 3.5 mW)
 but far less in all, and its drop in the slice is 0.23% at the worst pattern
 (project checks, run 09).
@@ -279,10 +288,11 @@ but far less in all, and its drop in the slice is 0.23% at the worst pattern
 Open items
 ----------
 
-* The sign-off drop check at the top puts each slice's whole current on one
-  grid node and fails (about 5%); the project's own run with the current
-  spread over each slice's vias reads 1.58% (VDD) and 1.24% (VSS) against
-  1.6% (run 09). The chip's bump map must be at least as dense as the one
+* The sign-off drop check at the top draws each slice's whole current from
+  one node on each of its M6 supply pins, all at the slice's centre, and
+  fails (5.41% in run 09). The project's own run with the current spread
+  over each slice's vias reads 0.756% (VDD) and 0.919% (VSS) against 1.6%
+  (run 10). The chip's bump map must be at least as dense as the one
   assumed here.
 * The four fakeram macros have no layout, so their GDS cells are empty and
   their timing views are typical only (derated by 10%).
