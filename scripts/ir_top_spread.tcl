@@ -5,8 +5,10 @@ set limit_pct 1.6
 set volts 0.7
 file mkdir $out
 
-proc fail {message} {
-  puts "FAIL drop: $message"
+# An input that is missing or unreadable fails as "input", so that the bad
+# case passes only on the drop figure itself
+proc fail {message {item input}} {
+  puts "FAIL $item: $message"
   puts "ir_top_spread: $::net_name FAILED"
   exit 1
 }
