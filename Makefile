@@ -49,8 +49,9 @@ ci:
 # SIGN-OFF
 signoff: signoff-slice signoff-top checks
 
+# A whole run writes its figures to runs/signoff.csv, which is committed with the run's record
 signoff-slice: final-slice
-	signoff run signoff/aec_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/aec_slice.toml -j $(SIGNOFF_JOBS) --record
 
 signoff-top: final-top signoff-slice
-	signoff run signoff/aec_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/aec_top.toml -j $(SIGNOFF_JOBS) --record
