@@ -81,6 +81,20 @@ aec_top     M2 to M7       M4 to M7     M1 and M2 rails, M5 to M7 straps, M8 and
   with core_clk at the spine's height. The note Pin order gives the place of
   every pin. The supply pins are the M9 straps.
 
+Keep-outs and blockages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The block's abstract (``aec_top.lef`` in the hand-off set) blocks M1 to M9
+  and the threshold-voltage layers over the whole outline, so the chip may
+  neither place cells nor route over it. Chip wires and straps go around it.
+* The chip's supply reaches the block only through bumps on its M9 straps
+  (section Power). Chip-level M8 or M9 straps must not cross the outline.
+* The pins sit on the outline, 0.042 um deep on the west edge (M4) and on the
+  north edge (M5). A neighbor's wires meet them from outside at the positions
+  of ``doc/pin_order.csv``, and the south and east edges have no pins.
+* The block needs no halo of its own beyond its 2.16 um edge margin, inside
+  the outline, which holds no cells. Chip cells may abut the outline.
+
 Partition views
 ---------------
 
@@ -175,6 +189,21 @@ they can be released in any order. In test_mode the synchronizers of rst_n
 and cfg_rst_n are bypassed and the pins act directly. After rst_n the slices
 clear their SRAMs (256 core_clk cycles) and the core reloads the registers
 from the register file, so cfg_clk must be running for the streams to open.
+
+BIST entry
+~~~~~~~~~~
+
+A memory BIST run is started and read through the TAP only (note Memory BIST,
+and ``doc/aec_bist.svf`` for the whole sequence). Writing START to MBIST_CTRL
+makes the core finish the frame in progress on both inputs and then hold
+mic_in_ready and ref_in_ready low. Output frames that the merger has not
+begun are discarded and STATUS.BIST_DISCARD is set. The engines run once the
+slices are idle, each slice clears its SRAMs after the run, and the inputs are
+released at a frame boundary with the frame counts unchanged. With idle
+streams the inputs are held for 2,874 core_clk cycles and the sequence of
+the SVF takes 547 tck cycles (netlist simulation, check-bist-netlist). The
+audio subsystem must keep offering words and must not read a low ready
+during a run as a fault. No reset is needed before or after a run.
 
 Restart rule for the audio subsystem
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,14 +314,35 @@ parallel. Scan shift draws more logic power in a slice (13 mW against 3.5 mW)
 but far less in all, and its drop in the slice is 0.23% at the worst pattern
 (project checks, run 09).
 
-Open items
-----------
+SRAM views and estimates
+------------------------
+
+The four fakeram macros of the kit are models, not memories with a layout:
+
+* Their GDS cells are empty, in the slice and in the merged top. The chip's
+  GDS merge must supply real layouts, which must fit the LEF outlines and pin
+  positions used here.
+* Their Liberty views exist at the typical corner only. The flow and the
+  sign-off use them at every corner with a 10% cell-delay derate, so every
+  path that starts or ends at a macro is timed on an estimate. The slice
+  registers every macro input and output next to the macro and no
+  macro-to-macro path exists, so no port of the slice or the block is timed
+  through one.
+* Their power is a fixed figure (2.4 mW for each 256x128, 1.4 mW for the
+  256x64, 0.8 mW for the others), not a function of the workload. The
+  block's power at the BIST workload, the current per rail and both levels'
+  static drop therefore rest partly on these figures and are estimates.
+* Their behaviour in simulation is the project's own model
+  (``tb/models``), which the testbenches and the equivalence checks use.
+
+Not signed off
+--------------
 
 * The sign-off drop check at the top draws each slice's whole current from
   one node on each of its M6 supply pins, all at the slice's centre, and
-  fails (5.41% in run 09). The project's own run with the current spread
-  over each slice's vias reads 0.756% (VDD) and 0.919% (VSS) against 1.6%
-  (run 10). The chip's bump map must be at least as dense as the one
-  assumed here.
-* The four fakeram macros have no layout, so their GDS cells are empty and
-  their timing views are typical only (derated by 10%).
+  fails. It stays open in ``signoff/pending`` as a fault of the check. The
+  project's own run with the current spread over each slice's vias reads
+  0.756% (VDD) and 0.919% (VSS) against 1.6% (run 10). The chip's bump map
+  must be at least as dense as the one assumed here.
+* A release run of the sign-off command fails at the top for that reason
+  alone, because a release allows no open item.
