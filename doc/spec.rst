@@ -507,7 +507,13 @@ finding or a failing test, and the finding goes into the design review.
 Changes since the freeze:
 
 * The TAP's instruction register resets to IDCODE instead of BYPASS (review
-  finding S8). Only ``aec_tap`` changes, so only the top is built again.
+  finding S8).
+* The microphone port takes word 0 of a frame only when every slice has room
+  for it (review finding S14, section Frame latency), so a short microphone
+  frame meets the latency limit.
+
+Both changes are in the top's RTL (``aec_tap`` and ``aec_router``), so the
+slice and its views are unchanged and only the top is built again (run 10).
 
 The floorplan at 53% gives these outlines (run 08), which are to be held from
 now on:
