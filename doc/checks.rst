@@ -317,31 +317,35 @@ committed file with ``mic_in_data[5]`` moved 10 um east
 Results
 -------
 
-The figures below come from the builds of run 09: the routed slice and the
-routed top (``final``) of both levels.
+The figures below come from run 10, the clean run of release 1.0: the routed
+slice and the routed top (``final``) of both levels, checked by
+``make checks`` as the last step of ``make signoff``.
 
 ================== ===== ========================================================== ======
 check              level figure                                                     result
 ================== ===== ========================================================== ======
 SLVT share         slice 4.54% of 45,634 cells                                      pass
-SLVT share         top   8.45% of 36,697 cells                                      pass
+SLVT share         top   8.68% of 36,587 cells                                      pass
 hold buffers       slice 1,678 cells, 140.4 um2, 1.99%                              pass
-hold buffers       top   4,180 cells, 361.2 um2, 6.63%                              pass
+hold buffers       top   4,445 cells, 382.0 um2, 7.01%                              pass
 clocks, SS         slice insertion 308 to 328 ps, skew 20.0 ps                      pass
 clocks, FF         slice insertion 163 to 179 ps, skew 15.8 ps                      pass
-clocks, SS         top   slice clock pins 708.8 to 714.0 ps, spread 5.3 ps          pass
-flat timing        both  worst setup +22.6 ps (SS), worst hold +5.3 ps (FF), every  pass
+clocks, SS         top   slice clock pins 674.2 to 685.5 ps, spread 11.2 ps         pass
+flat timing        both  worst setup +26.6 ps (SS), worst hold +5.3 ps (FF), every  pass
                          mode
 scan shift         slice 4 chains of 2,099 and 2,100                                pass
 scan shift         top   4 chains of 18,469 to 18,479, 11 lockup latches each       pass
-memory BIST        top   72 of 72 macros pass, routed netlists of both levels       pass
+memory BIST        top   the SVF's 547 tck cycles on the routed netlists, 154 bits  pass
+                         compared, 0 wrong
 four-state reset   slice 0 unknown in 600 cycles                                    pass
 feed points        top   725 VDD and 700 VSS points match the M9 straps             pass
-shift power        slice shift 13.02 mW of logic against BIST 3.44 mW; drop at      pass
+shift power        slice shift 13.02 mW of logic against BIST 3.10 mW; drop at      pass
                          shift 0.211% (VDD), 0.229% (VSS), limit 0.8%
-shift power        top   BIST 337.0 mW against shift 144.5 mW in all                pass
-top drop, spread   top   VDD 0.756%, VSS 0.919% (limit 1.6%), run 10's M8 straps    pass
+shift power        top   BIST 334.2 mW against shift 144.7 mW in all                pass
+top drop, spread   top   VDD 0.750%, VSS 0.911% (limit 1.6%)                        pass
+chain file         both  doc/scan_chains.txt and the scan tables match              pass
+pin order          top   doc/pin_order.csv and its note match                       pass
 ================== ===== ========================================================== ======
 
-Every bad input failed as expected, each run in this round on the builds of runs 08
-and 09.
+Every bad input failed as expected when run on the builds of this session
+(the latest on the top of run 10 for check-ir-top-bad).

@@ -8,8 +8,9 @@ and a west column with the stream, register, TAP, BIST and reset logic. The
 streams leave on the north edge, every other signal on the west edge, and the
 south edge has no pins.
 
-Both levels are routed to GDS (run 08) and have been through the whole
-sign-off (run 09). Each figure below names the run it comes from.
+Release 1.0 is the design of run 10: both levels built from a clean
+checkout to GDS and through the whole sign-off in every mode. Each figure
+below names the run it comes from.
 
 Hand-off files
 --------------
@@ -152,23 +153,26 @@ shift the tester drives them in phase. The 40 ps of setup and 10 ps of hold
 uncertainty must cover the jitter of the clocks at the pins.
 
 The port budgets below count from the mean clock arrival at the block's own
-registers, not from the clock pin. The chip's clock tree must therefore
-deliver core_clk to the audio subsystem's stream registers at the block's
-mean arrival, and cfg_clk and tck to their masters likewise. On the routed
-top (check-clocks, run 09) these arrivals are:
+port registers, not from the clock pin. The chip's clock tree must therefore
+deliver core_clk to the audio subsystem's stream registers at that mean
+arrival, and cfg_clk and tck to their masters likewise. The block has no clock
+multiplexer, and test_mode and scan_en only force its clock gates open, so
+each clock reaches the same registers over the same tree in every mode. The
+sign-off run of run 10 gives these arrivals, equal in func, shift, capture
+and bist:
 
-======== ============ ============ ==========================================
-clock    SS           FF           registers
-======== ============ ============ ==========================================
-core_clk 940.5 ps     502.6 ps     mean of the top's 6,356 registers (877.3 to
-                                   1,042.3 ps at SS)
-cfg_clk  939.9 ps     471.7 ps     179 registers of the register file
-tck      945.2 ps     500.7 ps     201 registers of the TAP
-======== ============ ============ ==========================================
+======== ========= ========= ========= =====================================
+clock    SS        TT        FF        port registers
+======== ========= ========= ========= =====================================
+core_clk 856.4 ps  605.4 ps  459.0 ps  466 (streams, spine ports)
+cfg_clk  847.9 ps  580.7 ps  426.1 ps  92 (register port)
+tck      858.2 ps  602.3 ps  452.8 ps  10 (TAP port)
+======== ========= ========= ========= =====================================
 
-The slices' clock pins are reached 708.8 to 714.0 ps after the core_clk pin
-at SS (5.3 ps apart), and their registers sit the slice's own tree, about
-294 ps at SS, behind that.
+Over all the top's registers core_clk arrives 860.4 to 1,032.9 ps after the
+pin at SS (mean 917.6 ps, check-clocks, run 10). The slices' clock pins are
+reached 674.2 to 685.5 ps after the core_clk pin at SS (11.2 ps apart), and
+their registers sit the slice's own tree, about 303 ps at SS, behind that.
 
 Resets
 ------
@@ -304,15 +308,17 @@ sum       2.4%       from the bumps to every cell and macro        16.8 mV
 ========= ========== ============================================= ===========
 
 At 1.25 times nominal power the sum becomes 3%. With the slice's 0.49% and
-the top's 0.756% (VDD) and 0.919% (VSS) the levels add to 1.25% and 1.41%
-at nominal power, or 1.56% and 1.76% at 1.25 times (run 10).
+the top's 0.750% (VDD) and 0.911% (VSS) the levels add to 1.24% and 1.40%
+at nominal power, or 1.55% and 1.75% at 1.25 times (run 10).
 
 The macros draw their given power in this analysis: 2.4 mW for each
 256x128, 1.4 mW for the 256x64 and 0.8 mW for each of the other two, which
-makes 17.4 mW a slice and 139.2 mW for the 72 macros. Sign-off takes the BIST power, with all slices running in
-parallel. Scan shift draws more logic power in a slice (13 mW against 3.5 mW)
-but far less in all, and its drop in the slice is 0.23% at the worst pattern
-(project checks, run 09).
+makes 17.4 mW a slice and 139.2 mW for the 72 macros. Sign-off takes the BIST
+power, with all slices running in parallel: 334.2 mW for the block (41.16 mW a
+slice and 4.9 mW in the top's own cells), which is 477 mA on each rail at
+0.7 V, about 59 mA for each slice (run 10). Scan shift draws more logic power
+in a slice (13.0 mW against 3.1 mW) but far less in all (144.7 mW), and its
+drop in the slice is 0.23% at the worst pattern (project checks, run 10).
 
 SRAM views and estimates
 ------------------------
@@ -340,9 +346,9 @@ Not signed off
 
 * The sign-off drop check at the top draws each slice's whole current from
   one node on each of its M6 supply pins, all at the slice's centre, and
-  fails. It stays open in ``signoff/pending`` as a fault of the check. The
-  project's own run with the current spread over each slice's vias reads
-  0.756% (VDD) and 0.919% (VSS) against 1.6% (run 10). The chip's bump map
+  fails (4.50% against 1.6%, run 10). It stays open in ``signoff/pending``
+  as a fault of the check. The project's own run with the current spread
+  over each slice's vias reads 0.750% (VDD) and 0.911% (VSS) (run 10). The chip's bump map
   must be at least as dense as the one assumed here.
 * A release run of the sign-off command fails at the top for that reason
   alone, because a release allows no open item.

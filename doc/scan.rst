@@ -266,9 +266,9 @@ State of the checks
 * Run and passed on the current routed netlists: the scan shift simulation
   with the chain file at both levels (256 bits a chain at ``scan_out``, and
   every listed flop read in 16 cycles, with no wrong or unknown bit).
-* Run and passed in run 09: the floorplan check's chain test on the placed
-  slice (CI), and sign-off timing of the shift and capture modes at both
-  levels, which includes the slices' scan ports through their timing views
+* Run and passed: the floorplan check's chain test on the placed slice (in
+  CI), and in run 10 the sign-off timing of the shift and capture modes at
+  both levels, which includes the slices' scan ports through their timing views
   and flat timing across the hierarchy.
 * Not run: pattern generation and fault coverage, and the capture cycles of a
   test in simulation.

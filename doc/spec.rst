@@ -479,13 +479,14 @@ runs at LANES 1:
 level        synthesized  routed       note
 ============ ============ ============ ==========================================
 aec_slice    40,805       45,634       taps, tree and hold buffers included
-aec_top      15,874       36,697       hold buffers included, slices not counted
-all levels   \-           341,704      eight slices and the top, logic cells only
+aec_top      15,897       36,587       hold buffers included, slices not counted
+all levels   \-           341,727      eight slices and the top, logic cells only
 ============ ============ ============ ==========================================
 
-Synthesized and routed counts are from runs 08 and 09, the count in all levels
-from the sign-off of run 09 (8 x 40,729 + 15,872 logic cells, without taps and
-fill). The first synthesis (run 01) measured the reason: the DCD solver alone
+The counts are from the sign-off of run 10, the release (the count in all
+levels is 8 x 40,729 + 15,895 logic cells, without taps and fill). The slice
+has not changed since run 08. The top's two RTL changes since the freeze
+moved its counts from 15,874 and 36,697 (run 09). The first synthesis (run 01) measured the reason: the DCD solver alone
 is about 14,000 cells with 2,804 flops, because ASAP7 has no enable flop and
 every held register costs a multiplexer. The slice came to 45,239 cells at
 LANES 1, 51,914 at LANES 2 and 68,297 at LANES 4, so we took LANES 1, the
