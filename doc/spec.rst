@@ -200,19 +200,26 @@ Frame processing
 
 A slice starts frame n when microphone frame n and reference frame n are both
 complete in its memories and frame n-1 is finished. Cycle counts are for
-LANES = 2, from the slice's last input word.
+LANES = 1, the value the slice is built with, and are counted from the RTL's
+schedule (section Frame latency gives each step).
 
 ============= ======================================================== ===================
 phase         work                                                     cycles
 ============= ======================================================== ===================
-Gram          four bands, eight history reads each                     about 40
-filter        per band, tap-outer and microphone-inner: one history    about 1,600
-              read per tap, one coefficient word per cycle
-solve, update eight groups (band, microphones 0-3 or 4-7); the solver  8 x (50 + 770)
-              loads R and eps, runs 8 updates in four interleaved
-              contexts, then the update lane uses g for 192 words
-total                                                                  about 8,300
+Gram          four bands, 27 cycles each                               108
+filter        per band, tap-outer and microphone-inner: one history    3,115
+              read per tap, one coefficient word per cycle (4 x 48 x
+              8 x 2), a flush pass and the last error writes
+solve, update eight groups (band, microphones 0-3 or 4-7); the solver  8 x 1,614
+              loads R and eps (21), runs 8 updates in four interleaved
+              contexts (37), then the update lane uses g for 192 words
+              (1,555), and the group is released (1)
+total         with one idle cycle between frames                       16,136
 ============= ======================================================== ===================
+
+At LANES = 2 the filter and update steps halve, which gives about 8,480
+cycles (run 01). The counts above leave out the merger's reads of the error
+memory, which lengthen slice 0's period to 16,168 (section Frame latency).
 
 The four systems of a group share the band's R and are interleaved
 round-robin, so the four-cycle update loop (residual read, maximum search,
@@ -225,9 +232,9 @@ of cycles later, so a read and a write never meet in one macro at LANES 1, 2 or
 The errors are complete after the filter phase. A kept frame's errors then
 wait in u_err for the merger. A slice takes the next frame's samples while it
 processes the current one, so under back-to-back input the frame period is the
-processing time: about 16,000 cycles at LANES = 1 and 4,300 at LANES = 4. The
-latency of a frame against the specification's 20,000-cycle limit is derived
-in "Frame latency" below.
+processing time: 16,168 cycles at LANES = 1 (bench) and about 4,300 at
+LANES = 4. The latency of a frame against the specification's 20,000-cycle
+limit is derived in "Frame latency" below.
 
 Frame latency
 ~~~~~~~~~~~~~
