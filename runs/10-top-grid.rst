@@ -177,3 +177,8 @@ What was not checked
 * LVS, equivalence, the gate-level benches, flat timing and the other
   project checks were not run on the new top.
 * The slice's drop was not run again. Its 0.49% is run 09's.
+
+The clean run that followed (``10-release.rst``) built the top from an empty
+folder on this grid and ran every check of the sign-off command on it: DRC,
+LVS, equivalence, the gate-level benches and the grid passed, and the drop
+check read 4.50% (VDD) and 4.36% (VSS) with each slice loaded as above.

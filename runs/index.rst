@@ -160,3 +160,23 @@ produce the figure.
      - \-
      - 5,476
      - ``10-top-grid.rst``
+   * - 10
+     - aec_slice
+     - clean checkout to GDS, whole sign-off: SIGNOFF PASS; release run
+     - +34.4
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 7,059
+     - ``10-release.rst``
+   * - 10
+     - aec_top
+     - clean checkout to GDS, whole sign-off: SIGNOFF OPEN (ir, a fault of the check); release run
+     - +34.7
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 5,452
+     - ``10-release.rst``
