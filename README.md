@@ -90,7 +90,7 @@ Open:
   any bench run; the fakeram macros have no layout, typical-only timing views
   and fixed power figures, so power, drop and macro path timing are
   estimates; mutant survivors that change nothing at any port remain
-  (slice 3, top 3); the SPEF of each corner is one extraction, since the kit
+  (slice 3, top 4); the SPEF of each corner is one extraction, since the kit
   has one set of rules
 
 ## Building and testing
