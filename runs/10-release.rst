@@ -195,6 +195,14 @@ and the port reset's first stage, whose ready stays low through the SRAM
 clear. Survivor 100 (slice 0's eps_valid at the residual load) was not
 studied, since the control bar is met without it.
 
+CI
+--
+
+``.ci/run`` (``make ci`` from an empty build folder) passed all 10 steps in
+28 minutes on a fresh clone of ``3abe80b``, the commit after the release's
+design with the specification's LANES 1 schedule table. The commits after it
+change only the README and the run records.
+
 What failed or was not checked
 ------------------------------
 
