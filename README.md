@@ -15,7 +15,7 @@ Release 1.0 is the design of commit `23d2872`, taken from a fresh clone with
 an empty `build/` through `make signoff`, `make handoff` and a release run of
 the sign-off command at each level (run 10, `runs/10-release.rst`). The
 commits after it add only this README, the run records and the notes that
-carry the run's figures.
+carry the run's figures. Tag `v1.0` marks the last of them.
 
 | level | whole sign-off | release run |
 |---|---|---|
