@@ -436,3 +436,30 @@ bench-latency-bad: $(BENCH_DIR)/obj/aec_tb
 	@grep -m 1 -E 'frame [0-9]+ took [0-9]+ cycles' $(BENCH_DIR)/latency_bad.log \
 	  || { echo "bench-latency-bad: the run failed, but not on a frame's latency"; exit 1; }
 	@echo "bench-latency-bad: failed as expected"
+
+# TOP SIZE
+# The routed top's cells by class, taken from the instance names and masters
+# that each step of the flow gives, with the region of the floorplan and the
+# route that each repeater serves. No class has a limit, but a cell that fits
+# no class or more than one fails the run.
+SIZE_DIR := $(CHECKS_DIR)/size_top
+
+.PHONY: size-top size-top-bad
+
+size-top:
+	@$(call layout_check,size_classes,aec_top,$(TOP_STAGE),SIZE_OUT=$(SIZE_DIR)/classes.txt,size_top/size)
+
+# The routed database with its first hold buffer renamed as no step names a cell
+size-top-bad:
+	@mkdir -p $(SIZE_DIR)
+	@printf '%s\n' 'read_db build/aec_top/$(TOP_STAGE)/aec_top.odb' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[regexp {^hold[0-9]+$$} [$$inst getName]]} { $$inst rename spare_[$$inst getName]; break }' \
+	  '}' 'write_db $(SIZE_DIR)/bad.odb' > $(SIZE_DIR)/bad.tcl
+	@$(call check_layout,$(SIZE_DIR)/bad.tcl) > $(SIZE_DIR)/bad_db.log 2>&1 || { tail -3 $(SIZE_DIR)/bad_db.log; exit 1; }
+	@if $(call layout_check,size_classes,aec_top,$(TOP_STAGE),SIZE_DB=$(SIZE_DIR)/bad.odb SIZE_OUT=$(SIZE_DIR)/bad.txt,size_top/bad); then \
+	  echo "size-top-bad: the renamed cell passed"; exit 1; \
+	fi
+	@grep -q '^FAIL classes: 1 cells fit no class: spare_hold' $(SIZE_DIR)/bad.log || \
+	  { echo "size-top-bad: no failure on the renamed cell"; exit 1; }
+	@echo "size-top-bad: failed as expected on classes"
