@@ -314,6 +314,18 @@ when either differs from what is committed. The bad input of both is the
 committed file with ``mic_in_data[5]`` moved 10 um east
 (``make check-floorplan-top-bad`` and ``make check-pin-order-bad``).
 
+Top size
+--------
+
+``scripts/size_classes.tcl`` (``make size-top``) sorts every cell of the
+routed top into one class by the instance name and master that the flow gives
+it, with its floorplan region and the route that each repeater serves, and
+writes ``build/checks/size_top/classes.txt``. It has no limit and is not part
+of ``make checks``, but it fails on a cell that fits no class or more than
+one. The bad input is the routed database with one hold buffer renamed
+(``make size-top-bad``). The classes and their figures for run 10 are in the
+specification, section Size.
+
 Results
 -------
 

@@ -502,6 +502,100 @@ limits are a ceiling at twice each estimate (52,000 and 32,000 cells), since
 the requirements call their counts estimates and synthesis settings alone move
 a count by half.
 
+Routed top by class
+~~~~~~~~~~~~~~~~~~~
+
+The top grows from 15,897 synthesized cells to 36,587 routed. ``make
+size-top`` (``scripts/size_classes.tcl``) sorts every cell of a routed top into
+exactly one class by the instance name and master that the flow gives it, and
+fails on a cell that fits no class or more than one. Synthesized cells are the
+ones whose names stand in the synthesized netlist. They are split by how their
+master changed: not at all, by the floorplan's scan swap alone, or by repair
+(drive or flavor) after it. The figures below are from its run on the routed
+database of run 10 (``build/checks/size_top/classes.txt``).
+
+=================================== ======================================== ======== ====== =========== =======
+class                               named                                    cells    share  west column spine
+=================================== ======================================== ======== ====== =========== =======
+synthesized, unchanged              synthesis                                6,411    17.5%  4,156       2,255
+scan flops, swap only               synthesis, floorplan swap                99       0.3%   42          57
+scan flops, resized after the swap  synthesis, floorplan swap                6,613    18.1%  3,668       2,945
+logic, resized                      synthesis                                2,644    7.2%   1,798       846
+clock gates                         synthesis (``ICG`` masters)              128      0.3%   80          48
+tie cells                           ``TIE`` masters                          124      0.3%   7           117
+clock trunk and roots               ``clk_trunk_*``, ``clk_tap_<n>``,        22       0.1%   2           20
+                                    ``clk_west_root``, ``clk_spine_root_*``
+clock tree buffers                  ``clkbuf_*``                             1,038    2.8%   535         503
+clock delay cells                   ``clk_*_delay*``                         519      1.4%   382         137
+hold buffers                        ``hold<n>``                              4,445    12.1%  2,179       2,266
+port buffers                        ``port_buffer<n>``                       62       0.2%   62          0
+design repair                       ``load_slew``, ``max_length``, ``wire``  9,121    24.9%  1,484       7,637
+setup repair                        ``rebuffer``, ``split``, ``gain``,       5,349    14.6%  1,012       4,337
+                                    ``clone``
+scan lockups                        ``scan_lockup_*``                        12       0.0%   6           6
+all logic cells                                                              36,587   100%   15,413      21,174
+=================================== ======================================== ======== ====== =========== =======
+
+The eight slices, 5,312 taps and 176,318 fill and decap cells are not
+counted. Every synthesized cell is still in the layout, so the growth of
+20,690 cells is the added classes, and the four repair classes make 18,977 of
+it. The spine column counts every cell east of the west column, since no cell
+lies in the channels between slices or in the edge margins.
+
+The script also follows every repeater through its buffer tree, up to the
+cell or port that drives it and down to every pin that it reaches. A tree
+that touches a slice's band pins (``smp_*``, ``res_*``) or a spine stage is on
+a band route, else one that touches a stream port is on a stream route. It is
+on a test route when its root is a test port or unit, or when it reaches test
+pins alone. Otherwise a tree that touches the register units or the slices'
+``ctl_*`` and ``sts_*`` pins is on a config route, one that touches a reset is
+on a reset route, and every other tree is internal to the top's logic.
+
+================ ====== ====== ===== ====== ===== ========
+class            band   stream test  config reset internal
+================ ====== ====== ===== ====== ===== ========
+hold buffers     1,138  581    1,335 538    0     853
+port buffers     0      31     0     0      0     31
+design repair    4,580  132    1,072 155    12    3,170
+setup repair     2,545  188    739   20     7     1,850
+logic, resized   371    41     76    41     6     2,109
+================ ====== ====== ===== ====== ===== ========
+
+Each tree is measured from its root to its farthest load (half perimeter).
+One column pitch of the strip is 324 um (a slice and a channel).
+
+================ ========= ========== =========== ==========
+class            < 50 um   50-200 um  200-400 um  > 400 um
+================ ========= ========== =========== ==========
+trees            3,034     822        641         26
+hold buffers     3,655     701        89          0
+design repair    1,766     2,354      4,361       640
+setup repair     529       1,527      2,685       608
+================ ========= ========== =========== ==========
+
+The floorplan sets these classes:
+
+* The slices, taps and fill follow from the rows and the tap distance.
+* The clock trunk follows from the strip's length at a 250 um repeater pitch.
+* The 1,400 um strip sets the repeaters on long trees. Trees of a column pitch
+  or more carry 5,001 design-repair and 3,293 setup-repair buffers, and the
+  band routes alone carry 8,263 repeaters.
+* The spine holds 7,637 of the 9,121 design-repair buffers and 4,337 of the
+  5,349 setup-repair buffers. Hold buffers split evenly between the spine and
+  the west column.
+* The west column holds two thirds of the unchanged synthesized logic, every
+  port buffer and the roots of the clock trees.
+
+Design repair is the largest class. Half of it (4,580) is on band routes,
+and 5,001 of its buffers sit in trees of a column pitch or more: the nets
+from one spine stage to the next and on to the slices, which repair cuts into
+short pieces to hold the kit's slew limit. Repair sizes those pieces at the
+estimate for the lower signal layers (32.3 ohm/um in the kit's settings,
+against 11.9 and 12.5 ohm/um on M6 and M7). Routing the spine's band nets on
+M6 and M7 and repairing them at those layers' resistance should let each
+buffer drive a longer piece, and shrink setup repair with it. We have not
+tried it. The rebuild on the new grid can measure it with ``make size-top``.
+
 Outlines and RTL freeze
 -----------------------
 
