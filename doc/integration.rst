@@ -35,7 +35,15 @@ are SS, TT and FF.
 * ``aec_top/aec_top_<corner>.spef``, the top's parasitics (one extraction)
 * ``aec_top/aec_top_<mode>.sdc``, the constraints of func, shift, capture and
   bist, written out in full
-* ``MANIFEST``, the run, the commit and every file's size and SHA-256
+* ``MANIFEST``, the run, the commit and the state of its tree, and every
+  file's size and SHA-256
+
+The line after the commit in ``MANIFEST`` reads ``tree clean`` when the
+working tree matched the commit. Otherwise it reads ``tree not clean`` and is
+followed by one line for each changed or untracked file, as ``git status
+--porcelain`` gives it (``M`` modified, ``??`` untracked, and so on). A release
+set must name a commit with a clean tree, since only then was it built from
+that commit alone. Ignored files, ``build`` among them, are not listed.
 
 The notes Pin order, Scan and Memory BIST stay in the repository, with the
 files generated from the routed design that they describe
