@@ -584,7 +584,7 @@ The floorplan sets these classes:
   5,349 setup-repair buffers. Hold buffers split evenly between the spine and
   the west column.
 * The west column holds two thirds of the unchanged synthesized logic, every
-  port buffer and the roots of the clock trees.
+  port buffer and the roots of the trunk and of the west tree.
 
 Design repair is the largest class. Half of it (4,580) is on band routes,
 and 5,001 of its buffers sit in trees of a column pitch or more: the nets
