@@ -577,9 +577,9 @@ The floorplan sets these classes:
 
 * The slices, taps and fill follow from the rows and the tap distance.
 * The clock trunk follows from the strip's length at a 250 um repeater pitch.
-* The 1,400 um strip sets the repeaters on long trees. Trees of a column pitch
-  or more carry 5,001 design-repair and 3,293 setup-repair buffers, and the
-  band routes alone carry 8,263 repeaters.
+* The 1,400 um strip sets the repeaters on long trees. Trees over 200 um,
+  most of a column pitch, carry 5,001 design-repair and 3,293 setup-repair
+  buffers, and the band routes alone carry 8,263 repeaters.
 * The spine holds 7,637 of the 9,121 design-repair buffers and 4,337 of the
   5,349 setup-repair buffers. Hold buffers split evenly between the spine and
   the west column.
@@ -587,11 +587,11 @@ The floorplan sets these classes:
   port buffer and the roots of the trunk and of the west tree.
 
 Design repair is the largest class. Half of it (4,580) is on band routes,
-and 5,001 of its buffers sit in trees of a column pitch or more: the nets
-from one spine stage to the next and on to the slices, which repair cuts into
-short pieces to hold the kit's slew limit. Repair sizes those pieces at the
-estimate for the lower signal layers (32.3 ohm/um in the kit's settings,
-against 11.9 and 12.5 ohm/um on M6 and M7). Routing the spine's band nets on
+and 5,001 of its buffers sit in trees over 200 um. These are the nets from
+one spine stage to the next and on to the slices, which repair cuts into
+short pieces to hold the kit's slew limit. At placement, repair sizes those
+pieces for the kit's average signal wire (32.3 ohm/um in its settings),
+against 11.9 and 12.5 ohm/um on M6 and M7. Routing the spine's band nets on
 M6 and M7 and repairing them at those layers' resistance should let each
 buffer drive a longer piece, and shrink setup repair with it. We have not
 tried it. The rebuild on the new grid can measure it with ``make size-top``.
