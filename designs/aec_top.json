@@ -71,7 +71,8 @@
   "bench": {
     "top": "aec_tb",
     "files": [
-      "tb/aec_tb.sv"
+      "tb/aec_tb.sv",
+      "tb/aec_router_step_check.sv"
     ],
     "inc": [],
     "data": [
