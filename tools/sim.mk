@@ -16,6 +16,9 @@ BENCH_RTL := $(shell python3 -c 'import glob, json, os; \
   print(" ".join(path for entry in files for path in sorted(glob.glob(os.path.expandvars(entry)))))' 2>/dev/null)
 BENCH_RTL := $(if $(BENCH_RTL),$(BENCH_RTL),$(sort $(wildcard rtl/*.sv)))
 BENCH_SOURCES := $(BENCH_RTL) $(filter-out $(BENCH_RTL),$(sort $(wildcard tb/models/*.sv)))
+BENCH_FILES := $(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
+BENCH_FILES := $(if $(BENCH_FILES),$(BENCH_FILES),tb/aec_tb.sv)
 
 # The same options as the sign-off bench, so that a run here behaves as it does there
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY \
@@ -23,9 +26,9 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 
 .PHONY: bench bench-one xcheck
 
-$(BENCH_DIR)/obj/aec_tb: $(BENCH_SOURCES) tb/aec_tb.sv
+$(BENCH_DIR)/obj/aec_tb: $(BENCH_SOURCES) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
-	$(BENCH_VERILATOR) --top-module aec_tb --Mdir $(BENCH_DIR)/obj -o aec_tb $(BENCH_SOURCES) tb/aec_tb.sv \
+	$(BENCH_VERILATOR) --top-module aec_tb --Mdir $(BENCH_DIR)/obj -o aec_tb $(BENCH_SOURCES) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 	@touch $@
 
