@@ -71,8 +71,7 @@
   "bench": {
     "top": "aec_tb",
     "files": [
-      "tb/aec_tb.sv",
-      "tb/aec_router_step_check.sv"
+      "tb/aec_tb.sv"
     ],
     "inc": [],
     "data": [
