@@ -16,7 +16,13 @@ module aec_x_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  always #5 cfg_clk = ~cfg_clk;
+  // cfg_clk starts when the run sets cfg_running
+  bit cfg_running = 1'b0;
+
+  initial begin
+    wait (cfg_running);
+    forever #5 cfg_clk = ~cfg_clk;
+  end
 
   always #10 tck = tck_running ? ~tck : 1'b0;
 
@@ -212,13 +218,21 @@ module aec_x_tb;
     reg_req = 1'b0;
   endtask
 
-  // R5: rst_n low for exactly four core edges at power-up, then a frame of traffic
-  task automatic run_r5(input int cycles);
+  // R5: the power-up reset rule, each reset low for four edges of its own clock while the other is low, then
+  // a frame of traffic. With early set, rst_n rises after four core edges and cfg_clk only starts then, which
+  // breaks the rule.
+  task automatic run_r5(input int cycles, input bit early);
     tck_running = 1'b1;
-    repeat (4) @(posedge core_clk);
+    cfg_running = !early;
+    fork
+      repeat (4) @(posedge core_clk);
+      if (!early)
+        repeat (4) @(posedge cfg_clk);
+    join
     @(negedge core_clk);
     rst_n = 1'b1;
     core_checks = 1'b1;
+    cfg_running = 1'b1;
     repeat (4) @(posedge cfg_clk);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
@@ -238,6 +252,7 @@ module aec_x_tb;
   // R8: tck stays at 0 through all three resets and after them, and no BIST run may start
   task automatic run_r8(input int cycles);
     tck_running = 1'b0;
+    cfg_running = 1'b1;
     mic_limit = 1;
     ref_limit = 1;
     #40;
@@ -261,10 +276,10 @@ module aec_x_tb;
     int cycles;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "r5": begin
+      "r5", "r5_early": begin
         cycles = 12000;
         void'($value$plusargs("cycles=%d", cycles));
-        run_r5(cycles);
+        run_r5(cycles, test_name == "r5_early");
       end
       "r8": begin
         cycles = 1000;
@@ -302,3 +317,28 @@ bind fakeram_256x128 aec_x_macro_check u_x_check (.clk(clk), .ce(ce_in), .we(we_
 bind fakeram_256x64 aec_x_macro_check u_x_check (.clk(clk), .ce(ce_in), .we(we_in));
 bind fakeram7_128x64 aec_x_macro_check u_x_check (.clk(clk), .ce(ce_in), .we(we_in));
 bind fakeram7_256x32 aec_x_macro_check u_x_check (.clk(clk), .ce(ce_in), .we(we_in));
+
+// The core's configuration load is chosen by known signals once the core reset has ended
+module aec_x_load_check (
+  input logic clk,
+  input logic rst_n,
+  input logic frame_start,
+  input logic config_valid,
+  input logic running
+);
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && $isunknown(frame_start || (config_valid && !running)))
+      aec_x_tb.fail($sformatf("%m: configuration load select unknown: frame_start %b config_valid %b running %b",
+                              frame_start, config_valid, running));
+  end
+
+endmodule
+
+bind aec_core_regs aec_x_load_check u_x_load_check (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .frame_start  (frame_start),
+  .config_valid (config_valid),
+  .running      (running)
+);
