@@ -20,15 +20,18 @@ BENCH_FILES := $(shell python3 -c 'import json; \
   print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_FILES := $(if $(BENCH_FILES),$(BENCH_FILES),tb/aec_tb.sv)
 
+# Checkers bound inside the design, which the sign-off bench may not hold
+BENCH_CHECKS := tb/aec_router_step_check.sv
+
 # The same options as the sign-off bench, so that a run here behaves as it does there
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY \
   --x-initial unique --x-assign unique -j $(BENCH_THREADS)
 
-.PHONY: bench bench-one xcheck
+.PHONY: bench bench-one xcheck xcheck-reset-rule-bad
 
-$(BENCH_DIR)/obj/aec_tb: $(BENCH_SOURCES) $(BENCH_FILES)
+$(BENCH_DIR)/obj/aec_tb: $(BENCH_SOURCES) $(BENCH_FILES) $(BENCH_CHECKS)
 	@mkdir -p $(BENCH_DIR)
-	$(BENCH_VERILATOR) --top-module aec_tb --Mdir $(BENCH_DIR)/obj -o aec_tb $(BENCH_SOURCES) $(BENCH_FILES) \
+	$(BENCH_VERILATOR) --top-module aec_tb --Mdir $(BENCH_DIR)/obj -o aec_tb $(BENCH_SOURCES) $(BENCH_FILES) $(BENCH_CHECKS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 	@touch $@
 
@@ -66,11 +69,13 @@ $(BENCH_DIR)/xcheck.f: $(BENCH_SOURCES) tb/aec_x_tb.sv
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(BENCH_SOURCES) tb/aec_x_tb.sv > $@
 
+XCHECK_SIM = poppy sim -f $(BENCH_DIR)/xcheck.f --top aec_x_tb --seed $(BENCH_SEED) --timescale 1ns/1ps \
+  --threads $(BENCH_THREADS)
+
 xcheck: $(BENCH_DIR)/xcheck.f
 	@failed=0; \
 	for run in $(XCHECK_RUNS); do \
-	  poppy sim -f $(BENCH_DIR)/xcheck.f --top aec_x_tb --seed $(BENCH_SEED) --timescale 1ns/1ps \
-	    --threads $(BENCH_THREADS) +test=$$run > $(BENCH_DIR)/x_$$run.log 2>&1; \
+	  $(XCHECK_SIM) +test=$$run > $(BENCH_DIR)/x_$$run.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && tail -1 $(BENCH_DIR)/x_$$run.log | grep -qx 'BENCH PASS'; then \
 	    echo "$$run: pass"; \
@@ -82,3 +87,14 @@ xcheck: $(BENCH_DIR)/xcheck.f
 	done; \
 	echo "$$(( $(words $(XCHECK_RUNS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# R5 with rst_n released after four core edges and cfg_clk started only then, against the power-up
+# reset rule. It must fail, and on the check of the core's configuration load.
+xcheck-reset-rule-bad: $(BENCH_DIR)/xcheck.f
+	@log=$(BENCH_DIR)/x_r5_early.log; \
+	$(XCHECK_SIM) +test=r5_early > $$log 2>&1; \
+	if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "xcheck-reset-rule-bad: the run passed"; exit 1; fi; \
+	grep -q '^BENCH FAIL' $$log || { echo "xcheck-reset-rule-bad: the run gave no verdict, log in $$log"; exit 1; }; \
+	grep -q 'configuration load select unknown' $$log \
+	  || { echo "xcheck-reset-rule-bad: no failure of the load check, log in $$log"; exit 1; }; \
+	echo "xcheck-reset-rule-bad: failed as expected, $$(grep -c 'configuration load select unknown' $$log) unknown load selects"
