@@ -25,7 +25,7 @@ checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
   check-bist-svf-bad check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
-  check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad bench-latency-bad
+  check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad bench-latency-bad xcheck-reset-rule-bad
 
 $(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
 $(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))
