@@ -181,16 +181,25 @@ Resets
 pin       resets                   release                  rule
 ========= ======================== ======================== ==============================================
 rst_n     the core and all slices  after two core_clk       low for at least four core_clk edges, with
-                                   edges, then staged       core_clk running
-                                   along the spine
-cfg_rst_n the register file        after two cfg_clk edges  none
+                                   edges, then staged       core_clk running. At power-up, also low until
+                                   along the spine          cfg_rst_n has had its four cfg_clk edges.
+cfg_rst_n the register file        after two cfg_clk edges  at power-up only, low for at least four
+                                                            cfg_clk edges while rst_n is low, with
+                                                            cfg_clk running
 trst_n    the TAP                  at once                  tms high while it rises. tck may be stopped
                                                             while it is low.
 ========= ======================== ======================== ==============================================
 
-All three are asserted asynchronously and act on their own domain only, so
-they can be released in any order. In test_mode the synchronizers of rst_n
-and cfg_rst_n are bypassed and the pins act directly. After rst_n the slices
+All three are asserted asynchronously and act on their own domain only. At
+power-up, rst_n and cfg_rst_n must be asserted together with both clocks
+running, and neither may be released until each has been held for four edges
+of its own clock while the other was also asserted (interface, section
+Resets). The core's copy of the configuration comes through a handshake whose
+request synchronizer has no reset, and a core that leaves reset before the
+register file has been reset can load an unknown configuration. Once both
+domains have been reset this way, the three resets can be released in any
+order, and a later reset of one domain alone is safe. In test_mode the
+synchronizers of rst_n and cfg_rst_n are bypassed and the pins act directly. After rst_n the slices
 clear their SRAMs (256 core_clk cycles) and the core reloads the registers
 from the register file, so cfg_clk must be running for the streams to open.
 

@@ -171,6 +171,16 @@ scan_out    out   4      chain outputs
 Resets
 ------
 
+At power-up, rst_n and cfg_rst_n must both be asserted with core_clk and
+cfg_clk running. Each must stay asserted for at least four rising edges of its
+own clock while the other is also asserted, and only then may either be
+released. After that they can be released in any order, and later resets of
+one domain alone are allowed. The rule is needed because the request
+synchronizer of the configuration handshake, in the core domain, has no
+reset. A core that leaves reset before cfg_clk has reset the register file's
+request flop can load an unknown or random configuration and run its first
+frame on it.
+
 Each reset acts on its own domain only.
 
 * rst_n: the core domain and all slices return to their reset state. The

@@ -461,6 +461,13 @@ bist     0        0          as in func, BIST engines running
 * Every aec_clock_gate ORs its domain's synchronized reset into the enable, so
   flops behind a closed gate still see their reset. Reset must be held for at
   least four core_clk edges.
+* At power-up rst_n and cfg_rst_n are asserted together with both clocks
+  running, and each is held for at least four edges of its own clock while the
+  other is also asserted before either is released. The request synchronizer
+  of the configuration handshake (core_clk side) has no reset, so a core
+  released before cfg_clk has reset the request flop can load an unknown
+  configuration into its shadow registers (review finding S15). Later resets
+  of one domain alone need no such order.
 * The synchronized core reset is staged along the spine, one registered copy a
   column, so column k enters and leaves reset k cycles after the west column,
   and a slice's logic one cycle after its column (the slice's pin register).
