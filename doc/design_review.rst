@@ -285,3 +285,25 @@ Second set of cases
        about 4,000 cycles behind the others, then a one-word microphone
        frame last. It fails on the old RTL (35,283) and passes with the fix
        (19,437).
+   * - S15
+     - The request synchronizer of the configuration handshake, on the
+       core_clk side, has no reset. If the core leaves reset at power-up
+       before cfg_clk has ticked with cfg_rst_n low, the core's acknowledge
+       copies the synchronizer's unknown value, the configuration valid goes
+       unknown, and so does the load of the core's shadow configuration
+       (ADAPT, MU_SHIFT and DELTA of all eight slices). With a power-up 1 in
+       the request flop the core took a random configuration and ran its
+       first frame on it. Found from a warning of the top's synthesis, then
+       in four-state power-up runs with cfg_clk's first rise delayed to 6 ns
+       and 8 ns (unknown load select at 9.375 and 10.625 ns).
+     - medium
+     - Power-up reset rule: rst_n and cfg_rst_n are asserted together with
+       both clocks running, and each is held for four edges of its own clock
+       while the other is asserted before either is released (interface,
+       Resets). Later resets of one domain alone are safe. The RTL is
+       unchanged after the freeze.
+     - ``make xcheck``: a check bound into aec_core_regs fails any unknown
+       load select after the core reset, in R5 (which keeps the rule) and
+       R8: both pass. ``make xcheck-reset-rule-bad`` releases rst_n after
+       four core edges and starts cfg_clk only then, and must fail on the
+       check: it fails five times, at core cycles 7 to 11.
