@@ -225,6 +225,41 @@ it never sees reset.
 Data outputs and the top are not checked. The TAP with ``tck`` stopped is a
 case of the four-state runs on the RTL.
 
+Top synthesis warnings
+----------------------
+
+The top's synthesis log carries two warnings, and both stay there because
+the RTL is frozen and neither can act in the chip as it is used. An
+assertion stands for each instead. Their log lines are quoted in
+``tools/synth-warnings.rst``. The slice's synthesis log has no warning (the
+log of the current build was read, not rerun).
+
+* The synthesis warns that three reads in the router (mic_ahead, mic_behind
+  and ref_in_reach, indexed by mic_step and ref_step) can pass the end of
+  their three entries. The two-bit steps encode three cases of this cycle's
+  frame events, and code 3 would need its two events to differ and agree at
+  once. The checker ``tb/aec_router_step_check.sv`` is bound into the router
+  and stops a run when either step reads 3 after a reset. ``make bench``
+  builds it in, and all 12 runs pass. A scratch copy of the router in which
+  mic_step loses its ``!ref_frame_start`` term reaches 3 in the workload run
+  at 449 ns, and the checker stops the run there.
+* The synthesis warns that in runs from power-up the slices' configuration
+  can be unknown where the RTL has a value, because the load select of the
+  core's shadow configuration comes from the acknowledge of the
+  configuration handshake, which copies a synchronizer without reset. This
+  is the power-up window of review finding S15, closed by the power-up reset
+  rule (interface, section Resets). The four-state bench binds a check into
+  aec_core_regs that fails the run when the load select (frame start, or
+  configuration valid while the core is not yet running) is unknown with
+  the core out of reset. R5 keeps the rule and R8 releases cfg_rst_n first,
+  and both pass. ``make xcheck-reset-rule-bad`` runs R5 with rst_n released
+  after four core edges and cfg_clk started only then, and passes only when
+  the run fails on that check. It fails at core cycles 7 to 11.
+
+The router's checker is not part of the sign-off bench. The sign-off design
+check refuses a bench that reaches inside the design, and with the checker
+in its file list it failed on that item alone while all 12 runs passed.
+
 Frame latency
 -------------
 
