@@ -25,7 +25,7 @@ checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
   check-bist-svf-bad check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
-  check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad bench-latency-bad xcheck-reset-rule-bad
+  check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad bench-latency-bad xcheck-reset-rule-bad ir-split-bad
 
 $(if $(check_layout),,$(error mk/checks.mk: no check_layout, tools/checks.mk names the layout tool))
 $(if $(check_simulate),,$(error mk/checks.mk: no check_simulate, tools/checks.mk names the simulator))
@@ -463,3 +463,29 @@ size-top-bad:
 	@grep -q '^FAIL classes: 1 cells fit no class: spare_hold' $(SIZE_DIR)/bad.log || \
 	  { echo "size-top-bad: no failure on the renamed cell"; exit 1; }
 	@echo "size-top-bad: failed as expected on classes"
+
+# TOP DROP BY LAYER
+# Each layer's share of the drop at every slice, with the slices loaded as the
+# sign-off drop check loads them. Needs the top's sign-off power report.
+IR_SPLIT_DIR := $(CHECKS_DIR)/ir_split
+IR_SPLIT_JOBS ?= 4
+.PHONY: ir-split ir-split-bad grid-trial
+
+ir-split:
+	@status=0; for net in VDD VSS; do \
+	  $(PYTHON) scripts/ir_split.py --out $(IR_SPLIT_DIR) --net $$net --jobs $(IR_SPLIT_JOBS) -- $(OPENROAD_BATCH) || status=1; \
+	done; exit $$status
+
+# A DEF that is not there
+ir-split-bad:
+	@mkdir -p $(IR_SPLIT_DIR)
+	@if DEF=$(IR_SPLIT_DIR)/missing.def $(PYTHON) scripts/ir_split.py --out $(IR_SPLIT_DIR)/bad --jobs 1 -- $(OPENROAD_BATCH) \
+	  > $(IR_SPLIT_DIR)/bad.log 2>&1; then echo "ir-split-bad: the missing DEF passed"; exit 1; fi
+	@grep -q "ir_split: FAILED" $(IR_SPLIT_DIR)/bad.log && echo "ir-split-bad: failed as expected"
+
+# POWER GRID TRIAL
+# The built top with its grid rebuilt from the current settings, judged by
+# the sign-off drop check alone
+grid-trial: grid-trial-top
+	$(PYTHON) scripts/bump_sources.py --def build/grid/aec_top.def --out build/grid/power.toml
+	signoff run signoff/aec_top.grid.toml --only power,ir --out build/signoff/aec_top.grid
