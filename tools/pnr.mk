@@ -100,6 +100,12 @@ TOP_FINAL_INPUTS := build/aec_top/route/inputs.sha256 build/aec_slice/final/inpu
 floorplan-top: synth-top views-slice
 	$(call pnr_stage,build/aec_top/floorplan,$(TOP_FLOORPLAN_INPUTS),$(PNR) flow/aec_top/floorplan.tcl)
 
+# The built top with its grid rebuilt from the current settings (make grid-trial)
+.PHONY: grid-trial-top
+grid-trial-top:
+	mkdir -p build/grid
+	$(PNR) flow/aec_top/grid_trial.tcl > build/grid/trial.log 2>&1
+
 place-top: floorplan-top
 	$(call pnr_stage,build/aec_top/place,$(TOP_PLACE_INPUTS),$(PNR) flow/aec_top/place.tcl)
 
