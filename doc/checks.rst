@@ -314,6 +314,92 @@ when either differs from what is committed. The bad input of both is the
 committed file with ``mic_in_data[5]`` moved 10 um east
 (``make check-floorplan-top-bad`` and ``make check-pin-order-bad``).
 
+Mutants
+-------
+
+The sign-off mutants check runs the main testbench on mutants drawn from the
+RTL, 30 over all modules and 20 more in control logic, and needs 26 and 14 of
+them caught. The slice's mutants are placed in slice 0 of the top's bench, so
+both levels are judged at the top's ports. The top's configuration adds the
+BIST fault bench (``tb/aec_bist_fault_tb.sv``) as an extra bench, which the
+check counts outside a release. It caught nothing that the main bench missed.
+
+===== ======= =================== ================== ======================
+level draw    main bench alone    survivors          also replaced
+===== ======= =================== ================== ======================
+slice all     27 of 30 (90%)      12, 16, 22         1 equivalent, 1 set
+                                                     aside
+slice control 20 of 20 (100%)     none
+top   all     27 of 30 (90%)      4, 10, 30          2 equivalent
+top   control 19 of 20 (95%)      100
+===== ======= =================== ================== ======================
+
+These figures come from ``signoff run ... --only mutants`` at both levels on
+commit ``df361e3``, with the same RTL and bench as this note. They equal those
+of the release run.
+
+No port shows any of the seven survivors, so we argue them here instead of
+testing them. The sign-off bench may not reach inside ``dut``, and a check on
+an internal signal would test how the logic is built rather than what it
+does.
+
+* Slice 12, ``u_hist.chip_enable`` with its request term stuck at 1. The
+  history macro then reads in every idle cycle, and during a March run that
+  leaves it out it also takes the run's writes. Each reader of
+  ``hist_rd_data`` (the filter's x and Gram pair, the update lane's window,
+  the BIST comparator) registers it at the edge after its own read, which is
+  the edge at which an extra read would begin, so no reader sees the word of
+  an extra read. Every March run ends in the SRAM clear, which writes all 256
+  words, so nothing written during the run outlasts it.
+* Slice 16, the ring address of ``u_solver.halted``. The write of
+  ``halted[0]`` goes to entry 1, where the later write ``halted[1] <=
+  halted[0]`` wins, so no context is ever marked as halted. The flag is
+  redundant. A context halts when no k' meets the compare, and then neither
+  its residual nor its k changes, so the same compare fails at every later
+  visit (specification, section DCD solver, step b).
+* Slice 22, ``tag[4]`` left out of ``u_update.pipeline_busy``. The OR is read
+  only in DRAIN, which begins eight cycles after the last word enters the
+  pipeline. No word enters during DRAIN, so stage 4 is empty whenever the OR
+  is read.
+* Top 4, ``u_merge.u_fifo.g_row[29].u_gate.reset`` stuck at 0, so row 29 of
+  the output FIFO no longer loads while reset is asserted. The row has no
+  reset of its own. The pointers and the count are reset, so the row is
+  popped only after a push has written it, and ``mic_out_data`` loads only on
+  a pop.
+* Top 10, the reset value of ``u_core_regs.ctl_mu_shift`` (0 instead of 1).
+  The configuration handshake sends the register file's copy continually,
+  and the first copy after a core reset replaces every shadow field. The
+  streams open only once ``config_loaded`` is set, and a slice takes MU_SHIFT
+  only at a microphone frame start, so no frame uses the reset value. With
+  cfg_rst_n held low or cfg_clk stopped no copy arrives and the streams stay
+  closed.
+* Top 30, ``u_port_reset.stage1_n`` stuck at 1. The port reset is still
+  asserted with rst_n, but is released one edge after it instead of two. It
+  only gates ``mic_in_ready`` and ``ref_in_ready`` with each input's ready
+  register, which the core reset clears and which stays low through the SRAM
+  clear.
+* Top 100 (control), ``u_slice0.u_load.eps_valid`` inverted in the write
+  enable of one residual word, ``u_slice0.u_solver.residual[1][6]``. This is
+  r_3.re of context 3, the last of the 16 eps words. The word is then written
+  in the idle solver cycles in which eps_valid is low and the loader's held
+  context and index are 3 and 3, and not in the cycle of the word itself.
+  Before the last word of a load this writes the previous group's value,
+  which is overwritten later. The loader holds eps_data after the last word
+  and starts the solver only after eps_valid has been low for a cycle, and
+  the solver clock runs through LOAD, so the word is written with its own
+  value before launch. The residual at launch is the design's, and the ring
+  is not read outside a run.
+
+We also checked each argument in simulation. All twelve runs were repeated
+on a copy of the RTL, not kept, that carries each mutant's change beside the
+original logic and compares the two where the change could leave its block.
+There were no differences in 56,350 history samples, 21,060 busy solver
+cycles (346 of them on a halted context), 5,139 DRAIN cycles, 19,712 pops of
+the output FIFO, 87 frame starts, both input readies in every half cycle,
+and 585 solver launches. The changed signal itself differed from the
+original in 30,355, 2,538, 585 and 5,179 cycles for slice 12, slice 16,
+slice 22 and top 100.
+
 Results
 -------
 

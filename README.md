@@ -56,7 +56,7 @@ unless a project check (`make checks`) or the testbench ("bench") is named.
 | power, BIST workload, all macros active | none | slice 41.2 mW, top 334.2 mW (macros at their fixed figures) |
 | scan chains (check) | 4 a level, within 5% of the mean | slice 2,099 to 2,100; top 18,469 to 18,479 through the slices |
 | memory BIST (check) | every macro passes | 72 of 72 on the routed netlists, playing `doc/aec_bist.svf` |
-| mutants, main bench alone | 85% of 30, 70% of 20 in control | slice 27 of 30, 20 of 20; top 27 of 30, 19 of 20 |
+| mutants, main bench alone | 85% of 30, 70% of 20 in control | slice 27 of 30, 20 of 20; top 27 of 30, 19 of 20 (mutants check at commit `df361e3`); no port shows a survivor (project checks, section Mutants) |
 | DRC and LVS (sign-off) | no judged marker, no short or open | both levels pass |
 
 ## Status
