@@ -335,7 +335,7 @@ top   control 19 of 20 (95%)      100
 ===== ======= =================== ================== ======================
 
 These figures come from ``signoff run ... --only mutants`` at both levels on
-commit ``df361e3``, with the same RTL and bench as this note. They equal those
+commit ``df361e3``, whose RTL and bench are unchanged since. They equal those
 of the release run.
 
 No port shows any of the seven survivors, so we argue them here instead of
@@ -353,10 +353,11 @@ does.
   words, so nothing written during the run outlasts it.
 * Slice 16, the ring address of ``u_solver.halted``. The write of
   ``halted[0]`` goes to entry 1, where the later write ``halted[1] <=
-  halted[0]`` wins, so no context is ever marked as halted. The flag is
-  redundant. A context halts when no k' meets the compare, and then neither
-  its residual nor its k changes, so the same compare fails at every later
-  visit (specification, section DCD solver, step b).
+  halted[0]`` wins. ``halted[0]`` then keeps the 0 of launch, and a context's
+  mark is lost one cycle after it is set. The flag is redundant. A context
+  halts when no k' meets the compare, and then neither its residual nor its k
+  changes, so the same compare fails at every later visit (specification,
+  section DCD solver, step b).
 * Slice 22, ``tag[4]`` left out of ``u_update.pipeline_busy``. The OR is read
   only in DRAIN, which begins eight cycles after the last word enters the
   pipeline. No word enters during DRAIN, so stage 4 is empty whenever the OR
