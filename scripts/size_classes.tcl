@@ -22,7 +22,7 @@ set rules {
   hold           {^hold[0-9]+$}                              {^(BUF|HB|DLY)}    added
   port_buffer    {^port_buffer[0-9]+$}                       {^BUF}             added
   design_repair  {^(load_slew|max_length|wire)[0-9]+$}       {^(BUF|INV)}       added
-  setup_repair   {^(rebuffer|split|gain|clone)[0-9]+$}       {}                 added
+  setup_repair   {^(rebuffer|split|gain|clone|remap)[0-9]+$} {}                 added
   synthesized    {}                                          {}                 synthesized
 }
 set route_classes {hold port_buffer design_repair setup_repair resized}
