@@ -312,25 +312,40 @@ Top drop with spread slice current
 
 The sign-off drop check draws a hardened block's whole current from one
 node on each of its supply pins, all at the block's centre. For a slice that
-is 59 mA from 19 nodes in one column, and the top then reads about 5% where
-the slices' centres lie, which is no picture of the chip. ``scripts/ir_top_spread.tcl`` stands in for it at the top: it runs
-the same solver on the routed top with the kit's sheet and via resistances,
-the top's own cells at the power of its sign-off BIST run, the bumps of
-``signoff/aec_top.power.toml`` as the only sources, and each slice's recorded
-power (``runs/signoff.csv``) spread evenly over load cells at its 551 vias
-between the top's M7 straps and the slice's M6 pins of that rail. Each rail
-must stay within the top's limit (1.6%). The slice's own drop is the slice's
-sign-off check. The bad input feeds each rail from a single bump in the
-die's corner.
+is 59 mA from 19 nodes in one column, which a slice with its cells spread
+over its area does not do. ``scripts/ir_top_spread.tcl`` gives a second
+figure beside it: it runs the same solver on the routed top with the kit's
+sheet and via resistances, the top's own cells at the power of its sign-off
+BIST run, the bumps of ``signoff/aec_top.power.toml`` as the only sources, and
+each slice's recorded power (``runs/signoff.csv``) spread evenly over load
+cells at the vias between the top's M7 straps and the slice's M6 pins of that
+rail. Each rail must stay within the top's limit (1.6%). The slice's own drop
+is the slice's sign-off check. The bad input feeds each rail from a single
+bump in the die's corner.
+
+Top drop by layer
+-----------------
+
+``scripts/ir_split.py`` (``make ir-split``) splits the drop at each slice by
+layer, with the slices loaded as the sign-off drop check loads them. With the
+supplies and the loads fixed, every drop scales with all resistances at once,
+so a layer's share is its resistance times the drop's slope against it. The
+script takes each slope from a run of ``scripts/ir_split.tcl`` with that
+layer 1% more resistive, and fails when the shares at the worst slice do not
+add up to its drop within 3%. A run on the run 10 top read u_slice0 at
+31.487 mV against the sign-off check's 31.511 mV. The bad input is a DEF
+that is not there (``make ir-split-bad``).
 
 Supply feed points
 ------------------
 
 The top's drop check is fed where the chip's bumps land. Each rail has its
 bumps on a 50 um grid, VDD and VSS alternate along each row half a pitch
-apart, and each bump lands a 16 um pad on the M9 strap below it, given as
-five feed points along the strap. ``scripts/bump_sources.py`` writes them from the
-routed DEF's M9 straps into ``signoff/aec_top.power.toml``, which the top's
+apart, and each bump lands a 16 um pad on every M9 strap of its rail that
+lies wholly under it, given as five feed points along each such strap. The
+first VDD column is at x = 9.36 um and the first VSS column 25 um east of it.
+``scripts/bump_sources.py`` writes the points from the routed DEF's M9 straps
+and supply pin shapes into ``signoff/aec_top.power.toml``, which the top's
 configuration includes. ``check-bump-sources`` writes them again and fails
 when the committed file differs, so a new floorplan cannot leave stale feed
 points. The bad input is the committed file with one point moved.

@@ -285,24 +285,27 @@ M1, M2      0.018       row         both      rails under every row
 M5          0.12        5.4         both      straps, crossing the SRAMs' M4 supply pins
                                               in the slice
 M6          0.288       5.4         both      straps, the slice's supply pins
-M7          0.544       10.8        top       straps over the whole die, landing on the
+M7          0.544       2.16        top       straps over the whole die, landing on the
                                               slices' M6
-M8          1.6         21.6        top       mesh
-M9          1.6         25          top       mesh, the block's supply pins
+M8          2.0         6.0         top       mesh
+M9          2.0         6.4         top       mesh, the block's supply pins
 =========== =========== =========== ========= ==========================================
 
-The M9 straps run north to south over the full core height. Each rail has one
-every 25 um, and a VSS strap lies 3.2 um west of each VDD strap (57 of each
-in run 08). The M8 straps run east to west, a VSS and a VDD strap 3.2 um
-apart every 21.6 um (11 of each), so that the M7 straps get an M8 tie within
-10 um of both their ends. At a 25 um pitch the last VDD strap lay 18.5 um
-below the north end of the M7 straps, which then fed the upper slices' top
-M6 pins from one end only, and the top's drop peaked along that edge (run 10).
+The M9 straps run north to south over the full core height, a VSS strap
+3.2 um west of each VDD strap, one pair every 6.4 um (220 of each). The M8
+straps run east to west, 2 um wide and 1 um apart with the rails
+alternating, one pair every 6 um. The kit allows no strap wider than 2 um
+on M8 and M9, and wants 1 um between edges longer than 1 um, so each of the
+two layers is two thirds metal. M7 carries a pair every 2.16 um, half of
+the layer, and leaves the rest to the router. The grid was sized from the
+drop at the slices with the slices loaded as the sign-off drop check loads
+them (run 11, ``runs/11-top-grid.rst``).
 
 The drop is measured with the block fed from bumps at 50 um pitch for each
 rail, VDD and VSS alternating along each row half a pitch apart, each bump
-landing a 16 um pad on an M9 strap of its own rail, so a bump lands on every
-other strap (``signoff/aec_top.power.toml``, generated from the routed DEF).
+landing a 16 um pad on every M9 strap of its own rail that lies under the
+pad, two or three of them (``signoff/aec_top.power.toml``, generated from
+the routed DEF).
 The chip places the real bumps and must keep at least this density. A grid
 fed along the whole length of its M9 straps shows too little drop.
 

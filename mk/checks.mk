@@ -385,7 +385,7 @@ check-bump-sources-bad:
 	@echo "check-bump-sources-bad: failed as expected"
 
 # TOP DROP WITH SPREAD SLICE CURRENT
-# Stands in for the sign-off drop check at the top, which draws each slice's
+# A second figure beside the sign-off drop check at the top, which draws each slice's
 # whole current from the middle of its supply pins. Needs the top's sign-off
 # power report.
 IR_TOP_DIR := $(CHECKS_DIR)/ir_top

@@ -10,9 +10,17 @@ file mkdir $trial_dir
 read_db [setting AEC_GRID_BASE $build_dir/final/$design.odb]
 
 # GRID
+# The old supply pins go with the old straps, or the new straps that would
+# cross a pin of the other rail are left out
 foreach name [list $power_net $ground_net] {
-  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+  set net [[ord::get_db_block] findNet $name]
+  foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
+  }
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      odb::dbBPin_destroy $pin
+    }
   }
 }
 source flow/aec_top/pdn.tcl

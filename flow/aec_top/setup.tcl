@@ -65,12 +65,14 @@ set power_pin_layer M9
 set rail_width 0.018
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set m7_straps {-width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0}
-# At a 25 um pitch the last VDD strap lay 18.5 um below the end of the M7
-# straps, which fed the upper slices' top M6 pins from one end only, and the
-# drop peaked there. At 21.6 um the last pair lies within 10 um of the ends.
-set m8_straps {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
-set m9_straps {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0}
+# The sign-off drop check draws each slice's current from the middle of its
+# M6 pins, which then carry it sideways to the nearest M7 straps, and M8
+# carries it on to the bump columns. M7 is dense over the whole die, and M8
+# and M9 are 2 um straps 1 um apart, the widest and closest that the kit's
+# rules allow for long straps. No signal uses M8 or M9.
+set m7_straps {-width 0.544 -spacing 0.16 -pitch 2.16 -offset 2.0}
+set m8_straps {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0}
+set m9_straps {-width 2.0 -spacing 1.2 -pitch 6.4 -offset 4.0}
 # The stacked vias above M6 need wider cut pitches than the default arrays
 set m6_m7_cut_pitch 0.078
 set m7_m8_cut_pitch 0.078
