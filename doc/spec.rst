@@ -493,7 +493,7 @@ runs at LANES 1:
 level        synthesized  routed       note
 ============ ============ ============ ==========================================
 aec_slice    40,805       45,634       taps, tree and hold buffers included
-aec_top      15,897       36,587       hold buffers included, slices not counted
+aec_top      15,897       35,591       hold buffers included, slices not counted
 all levels   \-           341,727      eight slices and the top, logic cells only
 ============ ============ ============ ==========================================
 
@@ -512,41 +512,41 @@ a count by half.
 Routed top by class
 ~~~~~~~~~~~~~~~~~~~
 
-The top grows from 15,897 synthesized cells to 36,587 routed. ``make
+The top grows from 15,897 synthesized cells to 35,591 routed. ``make
 size-top`` (``scripts/size_classes.tcl``) sorts every cell of a routed top into
 exactly one class by the instance name and master that the flow gives it, and
 fails on a cell that fits no class or more than one. Synthesized cells are the
 ones whose names stand in the synthesized netlist. They are split by how their
 master changed: not at all, by the floorplan's scan swap alone, or by repair
 (drive or flavor) after it. The figures below are from its run on the routed
-database of run 10 (``build/checks/size_top/classes.txt``).
+database of run 11 (``build/checks/size_top/classes.txt``).
 
 =================================== ======================================== ======== ====== =========== =======
 class                               named                                    cells    share  west column spine
 =================================== ======================================== ======== ====== =========== =======
-synthesized, unchanged              synthesis                                6,411    17.5%  4,156       2,255
-scan flops, swap only               synthesis, floorplan swap                99       0.3%   42          57
-scan flops, resized after the swap  synthesis, floorplan swap                6,613    18.1%  3,668       2,945
-logic, resized                      synthesis                                2,644    7.2%   1,798       846
-clock gates                         synthesis (``ICG`` masters)              128      0.3%   80          48
-tie cells                           ``TIE`` masters                          124      0.3%   7           117
+synthesized, unchanged              synthesis                                6,379    17.9%  4,140       2,239
+scan flops, swap only               synthesis, floorplan swap                111      0.3%   53          58
+scan flops, resized after the swap  synthesis, floorplan swap                6,601    18.5%  3,659       2,942
+logic, resized                      synthesis                                2,674    7.5%   1,819       855
+clock gates                         synthesis (``ICG`` masters)              128      0.4%   80          48
+tie cells                           ``TIE`` masters                          125      0.4%   8           117
 clock trunk and roots               ``clk_trunk_*``, ``clk_tap_<n>``,        22       0.1%   2           20
                                     ``clk_west_root``, ``clk_spine_root_*``
-clock tree buffers                  ``clkbuf_*``                             1,038    2.8%   535         503
-clock delay cells                   ``clk_*_delay*``                         519      1.4%   382         137
-hold buffers                        ``hold<n>``                              4,445    12.1%  2,179       2,266
+clock tree buffers                  ``clkbuf_*``                             1,002    2.8%   524         478
+clock delay cells                   ``clk_*_delay*``                         563      1.6%   404         159
+hold buffers                        ``hold<n>``                              4,672    13.1%  2,201       2,471
 port buffers                        ``port_buffer<n>``                       62       0.2%   62          0
-design repair                       ``load_slew``, ``max_length``, ``wire``  9,121    24.9%  1,484       7,637
-setup repair                        ``rebuffer``, ``split``, ``gain``,       5,349    14.6%  1,012       4,337
-                                    ``clone``
+design repair                       ``load_slew``, ``max_length``, ``wire``  9,222    25.9%  1,608       7,614
+setup repair                        ``rebuffer``, ``split``, ``gain``,       4,018    11.3%  865         3,153
+                                    ``clone``, ``remap``
 scan lockups                        ``scan_lockup_*``                        12       0.0%   6           6
-all logic cells                                                              36,587   100%   15,413      21,174
+all logic cells                                                              35,591   100%   15,431      20,160
 =================================== ======================================== ======== ====== =========== =======
 
-The eight slices, 5,312 taps and 176,318 fill and decap cells are not
-counted. Every synthesized cell is still in the layout, so the growth of
-20,690 cells is the added classes, and the four repair classes make 18,977 of
-it. The spine column counts every cell east of the west column, since no cell
+The eight slices, 5,312 taps and 177,282 fill and decap cells are not
+counted. Repair remapped 2 of the 15,897 synthesized cells and kept the rest,
+so the top gained 19,696 added cells, and the four repair classes make 17,974
+of them. The spine column counts every cell east of the west column, since no cell
 lies in the channels between slices or in the edge margins.
 
 The script also follows every repeater through its buffer tree, up to the
@@ -561,11 +561,11 @@ on a reset route, and every other tree is internal to the top's logic.
 ================ ====== ====== ===== ====== ===== ========
 class            band   stream test  config reset internal
 ================ ====== ====== ===== ====== ===== ========
-hold buffers     1,138  581    1,335 538    0     853
-port buffers     0      31     0     0      0     31
-design repair    4,580  132    1,072 155    12    3,170
-setup repair     2,545  188    739   20     7     1,850
-logic, resized   371    41     76    41     6     2,109
+hold buffers     1,298  473    1,309 666    0     926
+port buffers     0      32     0     0      0     30
+design repair    4,796  158    995   127    13    3,133
+setup repair     1,872  193    528   12     1     1,412
+logic, resized   308    40     65    44     6     2,211
 ================ ====== ====== ===== ====== ===== ========
 
 Each tree is measured from its root to its farthest load (half perimeter).
@@ -574,10 +574,10 @@ One column pitch of the strip is 324 um (a slice and a channel).
 ================ ========= ========== =========== ==========
 class            < 50 um   50-200 um  200-400 um  > 400 um
 ================ ========= ========== =========== ==========
-trees            3,034     822        641         26
-hold buffers     3,655     701        89          0
-design repair    1,766     2,354      4,361       640
-setup repair     529       1,527      2,685       608
+trees            2,984     874        651         17
+hold buffers     3,742     803        127         0
+design repair    1,813     2,451      4,424       534
+setup repair     375       1,367      1,877       399
 ================ ========= ========== =========== ==========
 
 The floorplan sets these classes:
@@ -585,23 +585,25 @@ The floorplan sets these classes:
 * The slices, taps and fill follow from the rows and the tap distance.
 * The clock trunk follows from the strip's length at a 250 um repeater pitch.
 * The 1,400 um strip sets the repeaters on long trees. Trees over 200 um,
-  most of a column pitch, carry 5,001 design-repair and 3,293 setup-repair
-  buffers, and the band routes alone carry 8,263 repeaters.
-* The spine holds 7,637 of the 9,121 design-repair buffers and 4,337 of the
-  5,349 setup-repair buffers. Hold buffers split evenly between the spine and
+  most of a column pitch, carry 4,958 design-repair and 2,276 setup-repair
+  buffers, and the band routes alone carry 7,966 repeaters.
+* The spine holds 7,614 of the 9,222 design-repair buffers and 3,153 of the
+  4,018 setup-repair buffers. Hold buffers split evenly between the spine and
   the west column.
 * The west column holds two thirds of the unchanged synthesized logic, every
   port buffer and the roots of the trunk and of the west tree.
 
-Design repair is the largest class. Half of it (4,580) is on band routes,
-and 5,001 of its buffers sit in trees over 200 um. These are the nets from
+Design repair is the largest class. Half of it (4,796) is on band routes,
+and 4,958 of its buffers sit in trees over 200 um. These are the nets from
 one spine stage to the next and on to the slices, which repair cuts into
 short pieces to hold the kit's slew limit. At placement, repair sizes those
 pieces for the kit's average signal wire (32.3 ohm/um in its settings),
 against 11.9 and 12.5 ohm/um on M6 and M7. Routing the spine's band nets on
 M6 and M7 and repairing them at those layers' resistance should let each
 buffer drive a longer piece, and shrink setup repair with it. We have not
-tried it. The rebuild on the new grid can measure it with ``make size-top``.
+tried it. On the routed top of run 10, before the power grid took half of
+M7, the script gave 36,587 cells, 9,121 of them design repair and 5,349 setup
+repair.
 
 Outlines and RTL freeze
 -----------------------
