@@ -14,6 +14,7 @@ module aec_tb;
   localparam int BIST_HOLD_CYCLES = 2874;  // inputs held by a BIST run that starts with no frame in the slices
   localparam int RECORDED_FRAME_CYCLES = 16168;    // workload figures of the signed-off RTL
   localparam int RECORDED_LATENCY_CYCLES = 19344;
+  localparam int WORST_LATENCY_CYCLES = 19984;     // the specification's worst frame, built by the mic_lead run
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h04;
@@ -1660,8 +1661,54 @@ module aec_tb;
     finish_case("short_mic");
   endtask
 
-  // The bench has its twelve runs, so the short frame follows the microphone lead in one run, from a
-  // core reset as the restart rule gives it
+  // The specification's worst frame. Slice 0 finishes frame 0 last, so the single-word frame 2
+  // enters two cycles after slice 0 starts frame 1, and the words of a frame 3 meet the merger's
+  // reads of frame 2 in every slice.
+  task automatic run_worst_latency();
+    int latency;
+    load_case("short_mic");
+
+    // Frame 3 repeats frame 0. It has no reference frame, so it is never processed or returned.
+    for (int word = 0; word < MIC_WORDS; word++)
+      mic_words[mic_frame_start[3] + word] = mic_words[word];
+    write_case_registers();
+    settle(100);
+    restart_traffic(mic_frame_start[1], 0);
+
+    // The slices start frame 0 behind the reference words, slice 7 last. Slice 0's words of frame 1
+    // are sent as frame 0 begins to leave, so they meet the merger's read of slice 0 and hold its
+    // first group load back by 32 more cycles.
+    enter_phase("mic_lead: slice 0 last to finish frame 0");
+    wait (mic_frames_done >= 1);
+    @(negedge core_clk);
+    ref_stop = ref_frame_start[1];
+    wait (mic_out_next > 0 || mic_out_word > 0);
+    @(negedge core_clk);
+    mic_stop = mic_frame_start[1] + 32;
+    wait (mic_out_next >= 1);
+    release_sources(3, 3);
+    wait (mic_frames_done >= 3);
+    if (mic_frame_end[2] <= ref_frame_end[2])
+      fail("the single-word microphone frame was not the last input");
+
+    // A slice's 32 words of frame 3 are sent when its first word of frame 2 leaves
+    enter_phase("mic_lead: frame 3 against the merger's reads of frame 2");
+    for (int slice = 0; slice < 8; slice++) begin
+      wait (mic_out_next > 2 || (mic_out_next == 2 && mic_out_word > 32 * slice));
+      @(negedge core_clk);
+      mic_stop = mic_frame_start[3] + 32 * (slice + 1);
+    end
+    wait_delivered(case_mic_frames, case_ref_frames);
+    latency = mic_out_end[2] - mic_frame_end[2];
+    $display("short_mic behind slice 0: frame 2 latency %0d cycles", latency);
+    if (latency != WORST_LATENCY_CYCLES)
+      fail($sformatf("frame 2 left %0d cycles after its last input, not the derived worst of %0d", latency,
+                     WORST_LATENCY_CYCLES));
+    finish_case("short_mic behind slice 0");
+  endtask
+
+  // The bench has its twelve runs, so the short frames follow the microphone lead in one run, each from
+  // a core reset as the restart rule gives it
   task automatic run_stream_order();
     run_mic_lead();
     enter_phase("mic_lead: core reset before the short microphone frame");
@@ -1671,6 +1718,13 @@ module aec_tb;
     rst_n = 1'b1;
     core_release_cycle = cycle;
     run_short_mic();
+    enter_phase("mic_lead: core reset before the worst frame");
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge core_clk);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    run_worst_latency();
   endtask
 
   // TEST SELECTION
