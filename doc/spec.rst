@@ -334,9 +334,10 @@ reference frame cut short to its first word      44           19,686
 
 A microphone frame cut short to its first word sets the worst case. With
 X = 256 its latency is at most 19,728 + 256 = 19,984 cycles, 16 cycles (0.08%)
-inside the limit. With the microphone frame at full length and a stalled short
-reference frame last, it is at most 19,686 + 6 + 256 = 19,948 (0.26%), and with
-both frames at full length 19,885 (0.6%).
+inside the limit, and the mic_lead run reaches it. With the microphone frame
+at full length and a stalled short reference frame last, it is at most
+19,686 + 6 + 256 = 19,948 (0.26%), and with both frames at full length 19,885
+(0.6%).
 
 The other conditions change this as follows:
 
@@ -379,6 +380,7 @@ workload     4        microphone                                  19,308  19,308
 workload     5        microphone                                  19,344  19,344
 mic_lead     3        reference, one idle source cycle            19,622  19,622
 mic_lead     2 (b)    microphone frame of one word, slice 7 last  19,437  19,437
+mic_lead     2 (c)    microphone frame of one word, slice 0 last  19,984  19,984
 ============ ======== =========================================== ======= ========
 
 In the workload run slice 3 sets the latency. Slices 0 to 3 meet the merger's
@@ -396,14 +398,35 @@ other slices, so it frees its credit for frame 2 last. The port takes the
 single word 5 cycles after slice 7 starts frame 1. From slice 7 the merger
 takes 3 + 3 + 45 = 51 cycles, which gives 16,168 + 3,223 + 51 - 5 = 19,437.
 
+After a third core reset the run plays the short_mic case with the input that
+the derivation names as worst (c in the table above):
+
+* The slices start frame 0 behind the reference words, slice 7 59 cycles
+  after slice 0. At 16,168 cycles for slice 0, slice 7 would finish frame 0
+  last.
+* The bench sends slice 0's words of frame 1 when frame 0 begins to leave
+  mic_out. They meet the merger's read of slice 0, which holds the first group
+  load back by another 32 cycles. Slice 0 then takes 16,200 cycles for frame 0
+  and finishes it 5 cycles after slice 7.
+* The port takes the single word of frame 2 two cycles after slice 0 starts
+  frame 1, so G = 2.
+* The bench sends each slice's 32 words of a frame 3 when that slice's first
+  word of frame 2 leaves mic_out. In every slice they meet the result read,
+  which then takes 64 cycles instead of 32, so X = 256. Frame 3 has no
+  reference frame and is never processed.
+
+Frame 2 takes 16,168 + 3,223 + 339 + 256 - 2 = 19,984 cycles, and the run
+fails on any other figure. In slice 0 the padding of frame 2 meets the first
+error SRAM accesses of frame 1's filter phase (the first band's samples and
+eps shift) for 32 cycles. These need to be done only by the end of the first
+band's taps, so slice 0's period for frame 1 stays 16,168.
+
 Every bench run checks every frame's latency against 20,000 cycles and prints
-its worst frame (19,622 in the mic_lead run, 19,344 in the workload run). The
-values of G were read from the same runs at the ports and at the slices'
-sequencers. No bench
-run has a short reference frame as the last input, a stall of the reference
-words ahead of the router, capture of the next frame against the merger's
-reads, or a short microphone frame that waits for slice 0's credit, so the
-worst case of 19,984 is derived and not measured.
+its worst frame (19,984 in the mic_lead run, 19,344 in the workload run). The
+values of G and X were read from the same runs at the ports, at the slices'
+sequencers and at their error SRAMs. No bench run has a short reference frame
+as the last input or a stall of the reference words ahead of the router. Their
+derived worst, 19,948 cycles, is below the measured one.
 
 Top level
 ---------
