@@ -41,7 +41,7 @@ unless a project check (`make checks`) or the testbench ("bench") is named.
 | hold at FF | slack >= 0 | slice +5.9 ps, top +7.0 ps |
 | flat timing across the hierarchy (check) | slack >= 0, every mode, SS and FF | setup +26.6 ps, hold +5.3 ps |
 | frame period, back-to-back input (bench) | 20,000 cycles | 16,168 |
-| frame latency, every frame of every bench run | 20,000 cycles | at most 19,622 (mic_lead run); 19,984 derived worst case |
+| frame latency, every frame of every bench run | 20,000 cycles | at most 19,984 (mic_lead run), the derived worst case |
 | size, slice | estimate 26,000 cells, locked ceiling 52,000 | 40,805 synthesized, 45,634 routed |
 | size, top | estimate 16,000 cells, locked ceiling 32,000 | 15,897 synthesized, 36,587 routed |
 | size, all levels | estimate 224,000 cells | 341,727 logic cells |
@@ -86,8 +86,8 @@ Open:
 - top drop check: a fault of the check (pending row `aec_top:ir`), so the top
   ends SIGNOFF OPEN and its release run fails on that item alone
 - known weaknesses, listed in the design review and the run records: the
-  derived worst frame latency leaves 16 cycles (0.08%) and is not reached by
-  any bench run; the fakeram macros have no layout, typical-only timing views
+  worst frame latency, derived and reached by the mic_lead run, leaves 16
+  cycles (0.08%); the fakeram macros have no layout, typical-only timing views
   and fixed power figures, so power, drop and macro path timing are
   estimates; mutant survivors that change nothing at any port remain
   (slice 3, top 4); the SPEF of each corner is one extraction, since the kit
