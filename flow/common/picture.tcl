@@ -11,4 +11,7 @@ set options [list -display_option [list "Shape Types/Pin Names" false]]
 foreach layer $picture_hidden_layers {
   lappend options -display_option [list Layers/$layer false]
 }
+if {[setting AREA ""] ne ""} {
+  lappend options -area [setting AREA ""]
+}
 save_image -width [setting WIDTH $picture_width] {*}$options $::env(PNG)
