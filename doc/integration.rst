@@ -166,20 +166,20 @@ deliver core_clk to the audio subsystem's stream registers at that mean
 arrival, and cfg_clk and tck to their masters likewise. The block has no clock
 multiplexer, and test_mode and scan_en only force its clock gates open, so
 each clock reaches the same registers over the same tree in every mode. The
-sign-off run of run 10 gives these arrivals, equal in func, shift, capture
+sign-off run of run 11 gives these arrivals, equal in func, shift, capture
 and bist:
 
 ======== ========= ========= ========= =====================================
 clock    SS        TT        FF        port registers
 ======== ========= ========= ========= =====================================
-core_clk 856.4 ps  605.4 ps  459.0 ps  466 (streams, spine ports)
-cfg_clk  847.9 ps  580.7 ps  426.1 ps  92 (register port)
-tck      858.2 ps  602.3 ps  452.8 ps  10 (TAP port)
+core_clk 957.4 ps  673.9 ps  509.2 ps  466 (streams, spine ports)
+cfg_clk  910.8 ps  623.5 ps  457.1 ps  92 (register port)
+tck      939.8 ps  659.3 ps  495.1 ps  10 (TAP port)
 ======== ========= ========= ========= =====================================
 
-Over all the top's registers core_clk arrives 860.4 to 1,032.9 ps after the
-pin at SS (mean 917.6 ps, check-clocks, run 10). The slices' clock pins are
-reached 674.2 to 685.5 ps after the core_clk pin at SS (11.2 ps apart), and
+Over all the top's registers core_clk arrives 966.9 to 1,146.1 ps after the
+pin at SS (mean 1,024.8 ps, check-clocks, run 11). The slices' clock pins are
+reached 751.3 to 758.6 ps after the core_clk pin at SS (7.3 ps apart), and
 their registers sit the slice's own tree, about 303 ps at SS, behind that.
 
 Resets
@@ -328,15 +328,17 @@ sum       2.4%       from the bumps to every cell and macro        16.8 mV
 ========= ========== ============================================= ===========
 
 At 1.25 times nominal power the sum becomes 3%. With the slice's 0.49% and
-the top's 0.750% (VDD) and 0.911% (VSS) the levels add to 1.24% and 1.40%
-at nominal power, or 1.55% and 1.75% at 1.25 times (run 10).
+the top's 0.98% (VDD) and 1.18% (VSS) from the sign-off drop check, the levels
+add to 1.47% and 1.67% at nominal power, or 1.84% and 2.09% at 1.25 times
+(run 11). With each slice's current spread over its vias the top reads 0.25%
+on both rails (check-ir-top, run 11).
 
 The macros draw their given power in this analysis: 2.4 mW for each
 256x128, 1.4 mW for the 256x64 and 0.8 mW for each of the other two, which
 makes 17.4 mW a slice and 139.2 mW for the 72 macros. Sign-off takes the BIST
-power, with all slices running in parallel: 334.2 mW for the block (41.16 mW a
-slice and 4.9 mW in the top's own cells), which is 477 mA on each rail at
-0.7 V, about 59 mA for each slice (run 10). Scan shift draws more logic power
+power, with all slices running in parallel: 334.1 mW for the block (41.16 mW a
+slice and 4.8 mW in the top's own cells), which is 477 mA on each rail at
+0.7 V, about 59 mA for each slice (run 11). Scan shift draws more logic power
 in a slice (13.0 mW against 3.1 mW) but far less in all (144.7 mW), and its
 drop in the slice is 0.23% at the worst pattern (project checks, run 10).
 

@@ -180,3 +180,13 @@ produce the figure.
      - 0
      - 5,452
      - ``10-release.rst``
+   * - 11
+     - aec_top
+     - grid trials on the run 10 top (sign-off power, ir); rebuilt to GDS on grid D, whole sign-off: SIGNOFF PASS
+     - +18.6
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 5,355
+     - ``11-top-grid.rst``
