@@ -284,7 +284,8 @@ Second set of cases
      - Bench run ``mic_lead``, second part (case ``short_mic``): slice 7
        about 4,000 cycles behind the others, then a one-word microphone
        frame last. It fails on the old RTL (35,283) and passes with the fix
-       (19,437).
+       (19,437). Its third part builds the derived worst case, a one-word
+       frame that waits for slice 0, and measures 19,984.
    * - S15
      - The request synchronizer of the configuration handshake, on the
        core_clk side, has no reset. If the core leaves reset at power-up
@@ -307,3 +308,16 @@ Second set of cases
        R8: both pass. ``make xcheck-reset-rule-bad`` releases rst_n after
        four core edges and starts cfg_clk only then, and must fail on the
        check: it fails five times, at core cycles 7 to 11.
+   * - S16
+     - The top's power grid used 1.6 um straps at a 21.6 um (M8) and 25 um
+       (M9) pitch and M7 pairs every 10.8 um, although M8 and M9 carry no
+       signal. The sign-off drop check, which loads each slice at the centre
+       column of its M6 pins, read 4.50% (VDD) and 4.36% (VSS) against 1.6%.
+       Half of that drop lay in the slices' M6 pins and a third in M8.
+       Found by the sign-off drop check (run 10) and split by layer in run 11.
+     - high
+     - M8 and M9 as 2 um straps 1 um apart, the widest and closest that the
+       kit allows for long straps, and M7 pairs every 2.16 um. The die, the
+       slices, the pins and the bump plan are unchanged.
+     - Sign-off drop check at the top: 0.98% (VDD) and 1.18% (VSS) (run 11,
+       ``runs/11-top-grid.rst``).
