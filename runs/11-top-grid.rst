@@ -38,26 +38,30 @@ loads fixed, every drop scales with all resistances together, so a layer's
 share is its resistance times the drop's slope against it, which each
 further run takes with one layer 1% more resistive:
 
-================================ ========= =========
-share of the drop (mV)           u_slice0  u_slice1
-================================ ========= =========
-slice M6 pins, centre to V6      15.0      9.4
-V6 (M6 to M7)                    0.3       0.5
-M7 straps up to M8               3.1       5.2
-V7 (M7 to M8)                    0.3       0.3
-M8 across to M9                  10.2      1.9
-V8 (M8 to M9)                    0.3       0.3
-M9 to the bumps                  2.2       2.3
-M1 to M5 and their vias          0.2       0.0
-sum of shares                    31.6      19.9
-drop                             31.5      20.3
-================================ ========= =========
+================================ ========= ========= =========
+share of the drop (mV)           VDD,      VDD,      VSS,
+                                 u_slice0  u_slice1  u_slice7
+================================ ========= ========= =========
+slice M6 pins, centre to V6      15.0      9.4       13.3
+V6 (M6 to M7)                    0.3       0.5       0.3
+M7 straps up to M8               3.1       5.2       3.2
+V7 (M7 to M8)                    0.3       0.3       0.3
+M8 across to M9                  10.2      1.9       10.6
+V8 (M8 to M9)                    0.3       0.3       0.3
+M9 to the bumps                  2.2       2.3       2.5
+M1 to M5 and their vias          0.2       0.0       0.1
+sum of shares                    31.6      19.9      30.6
+drop                             31.5      20.3      30.5
+================================ ========= ========= =========
 
-Slices 0, 2, 4 and 6 read about 31 mV and slices 1, 3, 5 and 7 about 20 mV.
+On VDD slices 0, 2, 4 and 6 read about 31 mV and slices 1, 3, 5 and 7
+about 20 mV, and VSS is the other way round (u_slice7 30.5 mV against the
+check's 30.55 mV).
 The slices repeat every 324 um and the VDD bump columns every 50 um, so the
 centre column of the even slices lies 24.4 um from the nearest VDD column and
-that of the odd slices 1.6 um. The even slices pay the difference in M8,
-which carries their current sideways to the bump columns. Half of the drop
+that of the odd slices 1.6 um. The VSS columns lie 25 um east of the VDD
+ones, which swaps the two. The far slices pay the difference in M8, which
+carries their current sideways to the bump columns. Half of the drop
 lies in the slice's own M6 pins, which the top cannot change, but the top
 decides how far the current runs along them before it reaches an M7 strap
 and how cheaply it climbs from there.
@@ -225,7 +229,10 @@ What was not checked
 * The trials B and C were judged by the project's solver run only, and
   trial A on VDD only. The solver matched the sign-off check within 0.01 mV
   on the run 10 top and on trials A and D.
-* The split by layer was run on VDD of the run 10 top. VSS was not split.
+* The split by layer was run on both rails of the run 10 top. VSS used the
+  feed points of run 10 (``signoff/aec_top.power.toml`` at ``df361e3``); a
+  first VSS run with the new feed points on the old DEF stopped, as it should,
+  on unconnected sources.
 * ``make checks`` ran on the working build: flat timing in every mode, scan
   shift, BIST on the routed netlists, the four-state reset run, the shift
   power and drop, the bump feed points, the spread-current drop, the chain
