@@ -466,7 +466,7 @@ slice 22 and top 100.
 Results
 -------
 
-The figures below come from run 10, the clean run of release 1.0: the routed
+The figures below come from run 11, the clean run of release 1.1: the routed
 slice and the routed top (``final``) of both levels, checked by
 ``make checks`` as the last step of ``make signoff``.
 
@@ -474,27 +474,28 @@ slice and the routed top (``final``) of both levels, checked by
 check              level figure                                                     result
 ================== ===== ========================================================== ======
 SLVT share         slice 4.54% of 45,634 cells                                      pass
-SLVT share         top   8.68% of 36,587 cells                                      pass
+SLVT share         top   10.17% of 35,591 cells                                     pass
 hold buffers       slice 1,678 cells, 140.4 um2, 1.99%                              pass
-hold buffers       top   4,445 cells, 382.0 um2, 7.01%                              pass
+hold buffers       top   4,672 cells, 402.7 um2, 7.52%                              pass
 clocks, SS         slice insertion 308 to 328 ps, skew 20.0 ps                      pass
 clocks, FF         slice insertion 163 to 179 ps, skew 15.8 ps                      pass
-clocks, SS         top   slice clock pins 674.2 to 685.5 ps, spread 11.2 ps         pass
-flat timing        both  worst setup +26.6 ps (SS), worst hold +5.3 ps (FF), every  pass
+clocks, SS         top   slice clock pins 751.3 to 758.6 ps, spread 7.3 ps          pass
+flat timing        both  worst setup +18.6 ps (SS), worst hold +5.3 ps (FF), every  pass
                          mode
 scan shift         slice 4 chains of 2,099 and 2,100                                pass
 scan shift         top   4 chains of 18,469 to 18,479, 11 lockup latches each       pass
 memory BIST        top   the SVF's 547 tck cycles on the routed netlists, 154 bits  pass
                          compared, 0 wrong
 four-state reset   slice 0 unknown in 600 cycles                                    pass
-feed points        top   725 VDD and 700 VSS points match the M9 straps             pass
+feed points        top   1,575 VDD and 1,575 VSS points match the M9 straps         pass
 shift power        slice shift 13.02 mW of logic against BIST 3.10 mW; drop at      pass
                          shift 0.211% (VDD), 0.229% (VSS), limit 0.8%
-shift power        top   BIST 334.2 mW against shift 144.7 mW in all                pass
-top drop, spread   top   VDD 0.750%, VSS 0.911% (limit 1.6%)                        pass
+shift power        top   BIST 334.1 mW against shift 144.6 mW in all                pass
+top drop, spread   top   VDD 0.253%, VSS 0.257% (limit 1.6%)                        pass
 chain file         both  doc/scan_chains.txt and the scan tables match              pass
 pin order          top   doc/pin_order.csv and its note match                       pass
 ================== ===== ========================================================== ======
 
-Every bad input failed as expected when run on the builds of this session
-(the latest on the top of run 10 for check-ir-top-bad).
+``make checks-bad`` ran on the working build of run 11, whose routed DEFs
+equal the clean run's, and every bad input failed as expected (``ir-split-bad``
+and ``xcheck-reset-rule-bad`` included).

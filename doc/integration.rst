@@ -8,9 +8,9 @@ and a west column with the stream, register, TAP, BIST and reset logic. The
 streams leave on the north edge, every other signal on the west edge, and the
 south edge has no pins.
 
-Release 1.0 is the design of run 10: both levels built from a clean
-checkout to GDS and through the whole sign-off in every mode. Each figure
-below names the run it comes from.
+Release 1.1 is the design of run 11: both levels built from a clean
+checkout to GDS and through the whole sign-off in every mode, which both
+pass. Each figure below names the run it comes from.
 
 Hand-off files
 --------------
@@ -363,14 +363,21 @@ The four fakeram macros of the kit are models, not memories with a layout:
 * Their behaviour in simulation is the project's own model
   (``tb/models``), which the testbenches and the equivalence checks use.
 
-Not signed off
---------------
+Limits of the sign-off
+----------------------
 
-* The sign-off drop check at the top draws each slice's whole current from
-  one node on each of its M6 supply pins, all at the slice's centre, and
-  fails (4.50% against 1.6%, run 10). It stays open in ``signoff/pending``
-  as a fault of the check. The project's own run with the current spread
-  over each slice's vias reads 0.750% (VDD) and 0.911% (VSS) (run 10). The chip's bump map
-  must be at least as dense as the one assumed here.
-* A release run of the sign-off command fails at the top for that reason
-  alone, because a release allows no open item.
+Both levels pass their whole sign-off in run 11, and nothing is open. These
+limits of that sign-off stand:
+
+* The sign-off DRC runs the kit's deck on 682 of the top's 3,408 windows.
+  The markers in rules that the kit's stock blocks break too (2,334,385 at
+  the top, most of them V7.M8.AUX.2 and V6.M7.AUX.2 on the grid's via
+  arrays) are not judged.
+* The sign-off drop check loads each slice at the centre column of its M6
+  pins (0.98% VDD and 1.18% VSS at the top, run 11). With each slice's
+  current spread over its vias the top reads 0.25% (check-ir-top). The
+  chip's bump map must be at least as dense as the one assumed here.
+* Power, drop and the timing of paths at a macro rest on the fakeram
+  figures (section SRAM views and estimates).
+* The power-up reset rule (section Resets) is the chip's to keep. Nothing in
+  the block enforces it.
