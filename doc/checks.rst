@@ -273,7 +273,8 @@ workload's ``frame_latency_cycles`` figure keeps the plain difference; its
 mic_out is always ready, so the two agree there.
 
 The RTL is frozen, so the workload run also requires its frame period and
-latency to equal the recorded 16,168 and 19,450 cycles.
+latency to equal the recorded 16,168 and 19,344 cycles, and the mic_lead run
+requires the derived worst frame that it builds to take exactly 19,984.
 
 The bad input (``tests/cases/latency_bad``) is the rounding run with the
 limit lowered to 19,000 cycles by ``+frame_limit``, which can only lower it.

@@ -520,7 +520,7 @@ aec_top      15,897       35,591       hold buffers included, slices not counted
 all levels   \-           341,727      eight slices and the top, logic cells only
 ============ ============ ============ ==========================================
 
-The counts are from the sign-off of run 10, the release (the count in all
+The counts are from the sign-off of run 11, the release (the count in all
 levels is 8 x 40,729 + 15,895 logic cells, without taps and fill). The slice
 has not changed since run 08. The top's two RTL changes since the freeze
 moved its counts from 15,874 and 36,697 (run 09). The first synthesis (run 01) measured the reason: the DCD solver alone
