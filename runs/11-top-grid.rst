@@ -72,8 +72,10 @@ Grid trials
 The sign-off drop check cannot judge a grid on the floorplan's database: its
 power check extracts the routed nets first and stops with "extraction found
 no routed net". The trials were therefore built on the routed top of run 10
-with its grid torn out and built again from the trial's settings
-(``make grid-trial``, ``flow/aec_top/grid_trial.tcl``). M8 and M9 carry no
+with its grid torn out and built again from the trial's settings by
+``flow/aec_top/grid_trial.tcl``, whose steps ``make grid-trial`` now runs in
+order. The trials were run by hand, with ``-D slice=`` pointing the trial
+configuration at run 10's slice and its whole sign-off report. M8 and M9 carry no
 signal, so their trials are faithful. Where M7 changed, the new straps overlap
 some of the old top's M7 signal wires, which the drop check does not see. The
 bump feed points come from the trial's own DEF. Each trial was judged by the
