@@ -190,3 +190,23 @@ produce the figure.
      - 0
      - 5,355
      - ``11-top-grid.rst``
+   * - 11
+     - aec_slice
+     - clean checkout to GDS, whole sign-off: SIGNOFF PASS; release run
+     - +34.4
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 7,059
+     - ``11-release.rst``
+   * - 11
+     - aec_top
+     - clean checkout to GDS, whole sign-off: SIGNOFF PASS; release run
+     - +18.6
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 5,355
+     - ``11-release.rst``
