@@ -172,6 +172,37 @@ SRAM wrappers                aec_sram_*            kit macro, BIST multiplexer, 
 
 LANES is a parameter of aec_slice (1, 2 or 4); the top does not override it.
 
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+ASAP7 has no flip-flop with an enable, so a register that holds its value
+between loads is built as a flop and a hold multiplexer on its D input. Every
+bank of such registers at or above the pay-off width (section Size, table
+Held registers) is clocked instead through its own aec_clock_gate, inside the
+unit that owns it and below the unit's own gate. Narrower banks keep their
+multiplexers.
+
+* A bank is a set of registers that load under one condition. Its gate's
+  enable is exactly that condition, the OR of every branch that writes the
+  bank, formed from the same registers and ports as before, so each bank loads
+  in exactly the cycles in which it loaded through its multiplexer. The data
+  input keeps only the multiplexers that choose between sources.
+* A bank that has a synchronous reset connects the unit's reset to the gate's
+  reset input, which opens the gate while reset is asserted. A bank without a
+  reset ties that input low, so it holds through reset exactly as before.
+* Shift: scan_en opens every gate (the cell's test enable), so every chain
+  shifts at every edge. Capture: scan_en is low and each gate follows its
+  enable, which is formed from scanned registers, so a capture edge loads the
+  bank only where the functional enable is high, as it does in func.
+* BIST: the memory BIST drives the SRAMs' own ports through the wrappers and
+  never reads a gated bank. The units' gates stay closed while their unit
+  idles, as in func.
+* Each unit gets the slice's scan_en as a new input for its gates. No slice
+  port, no cycle of any port and no RTL of the top change.
+* The enable reaches the gate one clock-tree branch earlier than the bank's
+  flops see their clock, so its setup is checked at the gate's clock pin
+  (the sign-off times the gates in every mode).
+
 Memories
 ~~~~~~~~
 
