@@ -18,12 +18,12 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
   bist-svf check-bist-svf check-bist-svf-bad check-bist-netlist check-bist-netlist-bad check-xreset check-xreset-bad \
   check-shift-power check-shift-power-bad \
   bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks \
-  scan-chain-file check-scan-chain-file check-scan-chain-file-bad check-scan-order-bad bench-latency-bad
+  check-gates check-gates-bad scan-chain-file check-scan-chain-file check-scan-chain-file-bad check-scan-order-bad bench-latency-bad
 
-checks: check-slvt check-holdbuf check-clocks check-flat-timing check-scan-shift check-bist-svf check-bist-netlist check-xreset \
+checks: check-slvt check-holdbuf check-clocks check-gates check-flat-timing check-scan-shift check-bist-svf check-bist-netlist check-xreset \
   check-shift-power check-bump-sources check-ir-top check-scan-chain-file check-pin-order
 
-checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-flat-timing-bad check-scan-shift-bad \
+checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-gates-bad check-flat-timing-bad check-scan-shift-bad \
   check-bist-svf-bad check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
   check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad bench-latency-bad xcheck-reset-rule-bad ir-split-bad
 
@@ -75,6 +75,25 @@ check-clocks:
 	  $(call layout_check,check_clocks,aec_top,$(TOP_STAGE),CORNER=$$corner,clocks.aec_top.$$corner) || status=1; \
 	done; \
 	exit $$status
+
+# The slice's clock gates: enable setup at SS and hold at FF in every mode,
+# one session each
+GATE_MODES := func shift capture bist
+
+check-gates:
+	@status=0; \
+	for mode in $(GATE_MODES); do \
+	  for corner in slow fast; do \
+	    $(call layout_check,check_gates,aec_slice,$(SLICE_STAGE),MODE=$$mode CORNER=$$corner,gates.$$mode.$$corner) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+check-gates-bad:
+	@if $(call layout_check,check_gates,aec_slice,$(SLICE_STAGE),FAULTS=tests/bad/gates_bad/faults.tcl,gates_bad); then \
+	  echo "check-gates-bad: the bad input passed"; exit 1; \
+	fi
+	$(call expect_failure,check-gates-bad,tests/bad/gates_bad,$(CHECKS_DIR)/gates_bad.log)
 
 check-slvt-bad check-holdbuf-bad check-clocks-bad: check-%-bad:
 	@if $(call layout_check,check_$*,aec_slice,$(SLICE_STAGE),FAULTS=tests/cases/$*_bad/faults.tcl,$*_bad); then \
