@@ -4,6 +4,7 @@ module aec_eps_engine #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic [3:0]              mu_shift,
   input  logic                    keep,
@@ -160,12 +161,20 @@ module aec_eps_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (err_grant && err_rd_en) begin
-      returning_sample <= (state == READ_D);
-      return_mic <= mic;
-      return_index <= 2'(3'd2 - step);
-    end
+  logic return_clk;
+
+  aec_clock_gate u_gate_return (
+    .clk     (clk),
+    .enable  (err_grant && err_rd_en),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    returning_sample <= (state == READ_D);
+    return_mic <= mic;
+    return_index <= 2'(3'd2 - step);
   end
 
   // (1 - mu) v = v - (v >>> s) per part
@@ -175,13 +184,42 @@ module aec_eps_engine #(
   assign old_re = err_rd_data[31:16];
   assign old_im = err_rd_data[15:0];
 
-  always_ff @(posedge clk) begin
-    if (returning) begin
-      if (returning_sample)
-        sample[return_mic] <= err_rd_data;
-      else
-        scaled[return_index] <= {old_re - (old_re >>> mu_shift), old_im - (old_im >>> mu_shift)};
+  for (genvar i = 0; i < 8; i++) begin : g_sample
+    logic [31:0] entry;
+    logic        sample_clk;
+
+    aec_clock_gate u_gate_sample (
+      .clk     (clk),
+      .enable  (returning && returning_sample && return_mic == 3'(i)),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      entry <= err_rd_data;
     end
+
+    assign sample[i] = entry;
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_scaled
+    logic [31:0] entry;
+    logic        scaled_clk;
+
+    aec_clock_gate u_gate_scaled (
+      .clk     (clk),
+      .enable  (returning && !returning_sample && return_index == 2'(i)),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (scaled_clk)
+    );
+
+    always_ff @(posedge scaled_clk) begin
+      entry <= {old_re - (old_re >>> mu_shift), old_im - (old_im >>> mu_shift)};
+    end
+
+    assign scaled[i] = entry;
   end
 
   // A PRIORI ERROR
@@ -214,19 +252,44 @@ module aec_eps_engine #(
 
   logic signed [29:0] difference_re [SLOTS];
   logic signed [29:0] difference_im [SLOTS];
+  logic [31:0]        estimate_error [SLOTS];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       difference_re[s] = 30'(signed'(sample[y_mic[s]][31:16])) - 30'(signed'(y_re[s]));
       difference_im[s] = 30'(signed'(sample[y_mic[s]][15:0])) - 30'(signed'(y_im[s]));
+      estimate_error[s] = {saturate(difference_re[s]), saturate(difference_im[s])};
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (y_valid[s])
-        error[y_mic[s]] <= {saturate(difference_re[s]), saturate(difference_im[s])};
+  for (genvar i = 0; i < 8; i++) begin : g_error
+    logic [SLOTS-1:0] hit;
+    logic [31:0]      error_next;
+    logic [31:0]      entry;
+    logic             error_clk;
+
+    always_comb begin
+      error_next = estimate_error[0];
+      for (int s = 0; s < SLOTS; s++) begin
+        hit[s] = y_valid[s] && (y_mic[s] == 3'(i));
+        if (hit[s])
+          error_next = estimate_error[s];
+      end
     end
+
+    aec_clock_gate u_gate_error (
+      .clk     (clk),
+      .enable  (|hit),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (error_clk)
+    );
+
+    always_ff @(posedge error_clk) begin
+      entry <= error_next;
+    end
+
+    assign error[i] = entry;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module aec_filter_lane #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic [5:0]              frame,
   input  logic [3:0]              mu_shift,
@@ -57,6 +58,7 @@ module aec_filter_lane #(
   aec_gram_update u_gram_update (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (start),
     .frame        (frame),
     .done         (gram_done),
@@ -89,6 +91,7 @@ module aec_filter_lane #(
   ) u_eps (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (start),
     .mu_shift     (mu_shift),
     .keep         (keep),
@@ -157,21 +160,28 @@ module aec_filter_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic drain_clk;
+
+  aec_clock_gate u_gate_drain (
+    .clk     (clk),
+    .enable  ((state == TAPS) || (drain_count != 4'd0)),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
     if (!rst_n)
       drain_count <= '0;
     else if (state == TAPS)
       drain_count <= 4'd8;
-    else if (drain_count != 4'd0)
+    else
       drain_count <= drain_count - 4'd1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       band <= '0;
-      tap <= '0;
-      tap_mod6 <= '0;
-      tap_div6 <= '0;
       mic <= '0;
       side <= 1'b0;
     end else if (issue) begin
@@ -180,19 +190,35 @@ module aec_filter_lane #(
       end else begin
         side <= 1'b0;
         mic <= mic + 3'(SLOTS);
-        if (last_step && !flush) begin
-          if (tap == 6'd47) begin
-            tap <= '0;
-            tap_mod6 <= '0;
-            tap_div6 <= '0;
-            band <= band + 3'd1;
-          end else begin
-            tap <= tap + 6'd1;
-            tap_mod6 <= (tap_mod6 == 3'd5) ? 3'd0 : tap_mod6 + 3'd1;
-            tap_div6 <= (tap_mod6 == 3'd5) ? tap_div6 + 3'd1 : tap_div6;
-          end
-        end
+        if (last_step && !flush && tap == 6'd47)
+          band <= band + 3'd1;
       end
+    end
+  end
+
+  // At LANES = 1 last_step already requires the second side
+  logic tap_step;
+  logic tap_clk;
+
+  assign tap_step = issue && last_step && !flush;
+
+  aec_clock_gate u_gate_tap (
+    .clk     (clk),
+    .enable  (start || tap_step),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    if (!rst_n || start || tap == 6'd47) begin
+      tap <= '0;
+      tap_mod6 <= '0;
+      tap_div6 <= '0;
+    end else begin
+      tap <= tap + 6'd1;
+      tap_mod6 <= (tap_mod6 == 3'd5) ? 3'd0 : tap_mod6 + 3'd1;
+      tap_div6 <= (tap_mod6 == 3'd5) ? tap_div6 + 3'd1 : tap_div6;
     end
   end
 
@@ -270,14 +296,44 @@ module aec_filter_lane #(
   logic [2:0]              s2_mic;
   logic [2:0]              s2_band;
 
-  always_ff @(posedge clk) begin
-    if (s1_read || (s1_valid && s1_flush))
-      coef <= s1_flush ? '0 : coef_slot_data;
-    else if (pair_load)
-      coef[0] <= {32'(signed'(pair_left[63:48])), 32'(signed'(pair_left[47:32])),
-                  32'(signed'(pair_left[31:16])), 32'(signed'(pair_left[15:0]))};
-    if (s1_new_x || pair_load)
-      x <= hist_rd_data;
+  logic coef_load;
+  logic x_clk;
+
+  assign coef_load = s1_read || (s1_valid && s1_flush);
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_coef
+    logic [127:0] slot_coef;
+    logic         coef_clk;
+
+    aec_clock_gate u_gate_coef (
+      .clk     (clk),
+      .enable  (coef_load || (s == 0 && pair_load)),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (coef_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
+      if (s == 0 && !coef_load)
+        slot_coef <= {32'(signed'(pair_left[63:48])), 32'(signed'(pair_left[47:32])),
+                      32'(signed'(pair_left[31:16])), 32'(signed'(pair_left[15:0]))};
+      else
+        slot_coef <= s1_flush ? '0 : coef_slot_data[s];
+    end
+
+    assign coef[s] = slot_coef;
+  end
+
+  aec_clock_gate u_gate_x (
+    .clk     (clk),
+    .enable  (s1_new_x || pair_load),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    x <= hist_rd_data;
   end
 
   always_ff @(posedge clk) begin
@@ -423,23 +479,36 @@ module aec_filter_lane #(
   // At LANES = 1 the left half of a word waits one cycle for the right half.
   logic signed [49:0] word_re [SLOTS];
   logic signed [49:0] word_im [SLOTS];
-  logic signed [48:0] left_re;
-  logic signed [48:0] left_im;
   logic               s5_valid;
   logic               s5_pair;
   logic               s5_first;
   logic [2:0]         s5_mic;
   logic [2:0]         s5_band;
 
-  always_ff @(posedge clk) begin
-    if (LANES == 1) begin
-      if (!s4_side) begin
-        left_re <= side_re[0][0];
-        left_im <= side_im[0][0];
-      end
+  if (LANES == 1) begin : g_left
+    logic signed [48:0] left_re;
+    logic signed [48:0] left_im;
+    logic               left_clk;
+
+    aec_clock_gate u_gate_left (
+      .clk     (clk),
+      .enable  (!s4_side),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (left_clk)
+    );
+
+    always_ff @(posedge left_clk) begin
+      left_re <= side_re[0][0];
+      left_im <= side_im[0][0];
+    end
+
+    always_ff @(posedge clk) begin
       word_re[0] <= 50'(left_re) + 50'(side_re[0][0]);
       word_im[0] <= 50'(left_im) + 50'(side_im[0][0]);
-    end else begin
+    end
+  end else begin : g_word
+    always_ff @(posedge clk) begin
       for (int s = 0; s < SLOTS; s++) begin
         word_re[s] <= 50'(side_re[s][0]) + 50'(side_re[s][SIDES-1]);
         word_im[s] <= 50'(side_im[s][0]) + 50'(side_im[s][SIDES-1]);
@@ -482,16 +551,24 @@ module aec_filter_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s5_valid) begin
-      for (int i = 0; i < 8 - SLOTS; i++) begin
-        ring_re[i] <= ring_re[i + SLOTS];
-        ring_im[i] <= ring_im[i + SLOTS];
-      end
-      for (int s = 0; s < SLOTS; s++) begin
-        ring_re[8 - SLOTS + s] <= sum_re[s];
-        ring_im[8 - SLOTS + s] <= sum_im[s];
-      end
+  logic ring_clk;
+
+  aec_clock_gate u_gate_ring (
+    .clk     (clk),
+    .enable  (s5_valid),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    for (int i = 0; i < 8 - SLOTS; i++) begin
+      ring_re[i] <= ring_re[i + SLOTS];
+      ring_im[i] <= ring_im[i + SLOTS];
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      ring_re[8 - SLOTS + s] <= sum_re[s];
+      ring_im[8 - SLOTS + s] <= sum_im[s];
     end
   end
 

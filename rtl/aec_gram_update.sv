@@ -2,6 +2,7 @@
 module aec_gram_update (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [5:0]  frame,
   output logic        done,
@@ -30,27 +31,37 @@ module aec_gram_update (
     if (!rst_n) begin
       running <= 1'b0;
       band <= '0;
-      cycle <= '0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
         running <= 1'b1;
         band <= '0;
-        cycle <= '0;
-      end else if (running) begin
-        if (cycle == 5'd26) begin
-          cycle <= '0;
-          band <= band + 2'd1;
-          if (band == 2'd3) begin
-            running <= 1'b0;
-            done <= 1'b1;
-          end
-        end else begin
-          cycle <= cycle + 5'd1;
+      end else if (running && cycle == 5'd26) begin
+        band <= band + 2'd1;
+        if (band == 2'd3) begin
+          running <= 1'b0;
+          done <= 1'b1;
         end
       end
     end
+  end
+
+  logic cycle_clk;
+
+  aec_clock_gate u_gate_cycle (
+    .clk     (clk),
+    .enable  (start || running),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (cycle_clk)
+  );
+
+  always_ff @(posedge cycle_clk) begin
+    if (!rst_n || start || cycle == 5'd26)
+      cycle <= '0;
+    else
+      cycle <= cycle + 5'd1;
   end
 
   // HISTORY READS
@@ -77,11 +88,23 @@ module aec_gram_update (
       data_valid <= hist_rd_en;
   end
 
+  logic newest_clk;
+
   always_ff @(posedge clk) begin
     if (hist_rd_en)
       data_newest <= (read_index[1:0] == 2'd0);
-    if (data_valid && data_newest)
-      newest <= hist_rd_data;
+  end
+
+  aec_clock_gate u_gate_newest (
+    .clk     (clk),
+    .enable  (data_valid && data_newest),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk) begin
+    newest <= hist_rd_data;
   end
 
   assign pair_load = data_valid;
@@ -105,28 +128,51 @@ module aec_gram_update (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      term_index <= pair_count;
-      term_re <= 32'(signed'(pair_re) >>> 7);
-      term_im <= 32'(signed'(pair_im) >>> 7);
-    end
+  logic term_clk;
+
+  aec_clock_gate u_gate_term (
+    .clk     (clk),
+    .enable  (pair_valid),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term_index <= pair_count;
+    term_re <= 32'(signed'(pair_re) >>> 7);
+    term_im <= 32'(signed'(pair_im) >>> 7);
   end
 
   // Window change of the first row, modulo 2^32
   logic [31:0] change_re [4];
   logic [31:0] change_im [4];
 
-  always_ff @(posedge clk) begin
-    if (term_valid) begin
+  for (genvar i = 0; i < 4; i++) begin : g_change
+    logic [31:0] entry_re;
+    logic [31:0] entry_im;
+    logic        change_clk;
+
+    aec_clock_gate u_gate_change (
+      .clk     (clk),
+      .enable  (term_valid && term_index[1:0] == 2'(i)),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (change_clk)
+    );
+
+    always_ff @(posedge change_clk) begin
       if (!term_index[2]) begin
-        change_re[term_index[1:0]] <= term_re;
-        change_im[term_index[1:0]] <= term_im;
+        entry_re <= term_re;
+        entry_im <= term_im;
       end else begin
-        change_re[term_index[1:0]] <= change_re[term_index[1:0]] - term_re;
-        change_im[term_index[1:0]] <= change_im[term_index[1:0]] - term_im;
+        entry_re <= entry_re - term_re;
+        entry_im <= entry_im - term_im;
       end
     end
+
+    assign change_re[i] = entry_re;
+    assign change_im[i] = entry_im;
   end
 
   // GRAM SRAM SCHEDULE
@@ -202,15 +248,50 @@ module aec_gram_update (
       gram_data_valid <= gram_rd_en;
   end
 
-  always_ff @(posedge clk) begin
-    if (gram_rd_en)
-      gram_data_cycle <= cycle;
-    if (gram_data_valid) begin
-      if (gram_data_cycle <= 5'd3)
-        first_row[gram_data_cycle[1:0]] <= gram_rd_data;
-      else
-        copy <= gram_rd_data;
+  logic data_cycle_clk;
+  logic copy_clk;
+
+  aec_clock_gate u_gate_data_cycle (
+    .clk     (clk),
+    .enable  (gram_rd_en),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (data_cycle_clk)
+  );
+
+  always_ff @(posedge data_cycle_clk) begin
+    gram_data_cycle <= cycle;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_first_row
+    logic [63:0] entry;
+    logic        first_row_clk;
+
+    aec_clock_gate u_gate_first_row (
+      .clk     (clk),
+      .enable  (gram_data_valid && gram_data_cycle <= 5'd3 && gram_data_cycle[1:0] == 2'(i)),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (first_row_clk)
+    );
+
+    always_ff @(posedge first_row_clk) begin
+      entry <= gram_rd_data;
     end
+
+    assign first_row[i] = entry;
+  end
+
+  aec_clock_gate u_gate_copy (
+    .clk     (clk),
+    .enable  (gram_data_valid && gram_data_cycle > 5'd3),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy <= gram_rd_data;
   end
 
   logic [1:0] sum_entry;
@@ -218,11 +299,19 @@ module aec_gram_update (
   // The last change lands at cycle 21 at LANES = 1 and at 20 otherwise
   assign sum_entry = 2'(cycle - 5'd22);
 
-  always_ff @(posedge clk) begin
-    if (cycle >= 5'd22 && cycle <= 5'd25) begin
-      sum[63:32] <= first_row[sum_entry][63:32] + change_re[sum_entry];
-      sum[31:0] <= first_row[sum_entry][31:0] + change_im[sum_entry];
-    end
+  logic sum_clk;
+
+  aec_clock_gate u_gate_sum (
+    .clk     (clk),
+    .enable  (cycle >= 5'd22 && cycle <= 5'd25),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum[63:32] <= first_row[sum_entry][63:32] + change_re[sum_entry];
+    sum[31:0] <= first_row[sum_entry][31:0] + change_im[sum_entry];
   end
 
 endmodule

@@ -308,6 +308,7 @@ module aec_slice #(
   ) u_filter (
     .clk             (filter_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (filter_start),
     .frame           (frame),
     .mu_shift        (frame_mu_shift),
