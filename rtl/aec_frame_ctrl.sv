@@ -2,6 +2,7 @@
 module aec_frame_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [5:0]  mic_started,
   input  logic [5:0]  mic_complete,
   input  logic [5:0]  ref_started,
@@ -66,7 +67,6 @@ module aec_frame_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= CLEAR;
-      frame <= '0;
       group_band <= '0;
       group_half <= 1'b0;
       bist_armed <= 1'b0;
@@ -136,8 +136,7 @@ module aec_frame_ctrl (
           {group_band, group_half} <= {group_band, group_half} + 3'd1;
           if ({group_band, group_half} == 3'd7) begin
             state <= IDLE;
-            frame <= frame + 6'd1;
-                end else begin
+          end else begin
             state <= LOAD;
             load_start <= 1'b1;
           end
@@ -155,22 +154,54 @@ module aec_frame_ctrl (
 
   assign mbist_abort = (state == BIST) && !bist_run;
 
+  // FRAME NUMBER
+  logic frame_end;
+  logic frame_clk;
+
+  assign frame_end = (state == RELEASE) && ({group_band, group_half} == 3'd7);
+
+  aec_clock_gate u_gate_frame (
+    .clk     (clk),
+    .enable  (frame_end),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (!rst_n)
+      frame <= '0;
+    else
+      frame <= frame + 6'd1;
+  end
+
   // FRAME CONFIGURATION
+  logic frame_begin;
+  logic config_clk;
+
+  assign frame_begin = (state == IDLE) && frame_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_keep <= 1'b0;
       frame_adapt <= 1'b0;
-    end else if (state == IDLE && frame_ready) begin
+    end else if (frame_begin) begin
       frame_keep <= buffer_keep[frame[0]];
       frame_adapt <= buffer_adapt[frame[0]];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && frame_ready) begin
-      frame_mu_shift <= buffer_mu_shift[frame[0]];
-      delta_q <= {5'd0, buffer_delta[frame[0]][28:2]};
-    end
+  aec_clock_gate u_gate_config (
+    .clk     (clk),
+    .enable  (frame_begin),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    frame_mu_shift <= buffer_mu_shift[frame[0]];
+    delta_q <= {5'd0, buffer_delta[frame[0]][28:2]};
   end
 
   // CLOCK-GATE ENABLES

@@ -2,6 +2,7 @@
 module aec_mbist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         run_start,      // pulse, macro select valid
   input  logic         run_abort,      // bist_run fell before the end
   input  logic [8:0]   run_select,
@@ -57,13 +58,15 @@ module aec_mbist (
   end
 
   // SEQUENCER
+  logic launch;
+
+  assign launch = (state == IDLE) && run_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= CLEAR;
-      address <= '0;
       element <= '0;
       second_op <= 1'b0;
-      selected <= '0;
       run_end <= 1'b0;
     end else begin
       run_end <= 1'b0;
@@ -71,17 +74,14 @@ module aec_mbist (
         IDLE: begin
           if (run_start) begin
             state <= MARCH;
-            selected <= run_select;
             element <= '0;
             second_op <= 1'b0;
-            address <= '0;
           end
         end
 
         MARCH: begin
           if (run_abort) begin
             state <= CLEAR;
-            address <= '0;
           end else if (!single_op && !second_op) begin
             second_op <= 1'b1;
           end else begin
@@ -89,20 +89,15 @@ module aec_mbist (
             if (last_address) begin
               if (element == 3'd5) begin
                 state <= CLEAR;
-                address <= '0;
                 run_end <= 1'b1;
               end else begin
                 element <= element + 3'd1;
-                address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
               end
-            end else begin
-              address <= descending ? address - 8'd1 : address + 8'd1;
             end
           end
         end
 
         CLEAR: begin
-          address <= address + 8'd1;
           if (address == 8'd255)
             state <= IDLE;
         end
@@ -110,6 +105,62 @@ module aec_mbist (
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // RUN SELECT
+  logic selected_clk;
+
+  aec_clock_gate u_gate_selected (
+    .clk     (clk),
+    .enable  (launch),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (selected_clk)
+  );
+
+  always_ff @(posedge selected_clk) begin
+    if (!rst_n)
+      selected <= '0;
+    else
+      selected <= run_select;
+  end
+
+  // ADDRESS COUNTER
+  // The first operation of a two-operation element keeps the address
+  logic       address_load;
+  logic [7:0] address_next;
+  logic       address_clk;
+
+  assign address_load = launch
+                      || ((state == MARCH) && (run_abort || single_op || second_op))
+                      || (state == CLEAR);
+
+  always_comb begin
+    if (state == CLEAR)
+      address_next = address + 8'd1;
+    else if (state != MARCH || run_abort)
+      address_next = '0;
+    else if (!last_address)
+      address_next = descending ? address - 8'd1 : address + 8'd1;
+    else if (element == 3'd2 || element == 3'd3)
+      address_next = 8'd255;
+    else
+      address_next = '0;
+  end
+
+  aec_clock_gate u_gate_address (
+    .clk     (clk),
+    .enable  (address_load),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (!rst_n)
+      address <= '0;
+    else
+      address <= address_next;
   end
 
   assign busy = (state != IDLE);
@@ -145,12 +196,22 @@ module aec_mbist (
     mismatch[8] = expected ? ~&err_rd_data : |err_rd_data;
   end
 
-  always_ff @(posedge clk) begin
+  logic fail_clk;
+
+  aec_clock_gate u_gate_fail (
+    .clk     (clk),
+    .enable  (launch | check),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
     if (!rst_n)
       fail <= '0;
-    else if (state == IDLE && run_start)
+    else if (launch)
       fail <= '0;
-    else if (check)
+    else
       fail <= fail | (checked & mismatch);
   end
 

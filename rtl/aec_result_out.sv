@@ -2,6 +2,7 @@
 module aec_result_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        drop,
   input  logic        kept_done,        // pulse: a kept frame's 32 errors are stored
@@ -60,20 +61,38 @@ module aec_result_out (
   logic       returning;
   logic       returning_last;
 
+  logic word_load;
+  logic word_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sending <= 1'b0;
-      word <= '0;
       send_buffer <= 1'b0;
     end else if (accept) begin
       sending <= 1'b1;
-      word <= '0;
       send_buffer <= read_buffer;
-    end else if (sending && err_grant) begin
-      word <= word + 5'd1;
-      if (word == 5'd31)
-        sending <= 1'b0;
+    end else if (sending && err_grant && word == 5'd31) begin
+      sending <= 1'b0;
     end
+  end
+
+  assign word_load = accept | (sending & err_grant);
+
+  aec_clock_gate u_gate_word (
+    .clk     (clk),
+    .enable  (word_load),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n)
+      word <= '0;
+    else if (accept)
+      word <= '0;
+    else
+      word <= word + 5'd1;
   end
 
   assign err_rd_en = sending;
@@ -94,9 +113,18 @@ module aec_result_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (returning)
-      res_data <= err_rd_data;
+  logic data_clk;
+
+  aec_clock_gate u_gate_data (
+    .clk     (clk),
+    .enable  (returning),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    res_data <= err_rd_data;
   end
 
   assign active = sending | returning | res_valid;

@@ -188,6 +188,7 @@ module aec_slice #(
   aec_slice_in u_in (
     .clk            (in_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .word_valid     (word_valid),
     .word_ref       (word_ref),
     .word_band      (word_band),
@@ -240,6 +241,7 @@ module aec_slice #(
   aec_frame_ctrl u_ctrl (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .mic_started     (mic_started),
     .mic_complete    (mic_complete),
     .ref_started     (ref_started),
@@ -411,6 +413,7 @@ module aec_slice #(
   ) u_update (
     .clk             (update_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (update_start),
     .band            (group_band),
     .half            (group_half),
@@ -442,6 +445,7 @@ module aec_slice #(
   aec_result_out u_result (
     .clk          (result_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .req          (request),
     .drop         (drop),
     .kept_done    (kept_done),
@@ -468,6 +472,7 @@ module aec_slice #(
   aec_mbist u_mbist (
     .clk          (mbist_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .run_start    (mbist_start),
     .run_abort    (mbist_abort),
     .run_select   (select),

@@ -4,6 +4,7 @@ module aec_update_lane #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [1:0]   band,
   input  logic         half,
@@ -59,9 +60,6 @@ module aec_update_lane #(
     if (!rst_n) begin
       state <= IDLE;
       prologue_step <= '0;
-      tap <= '0;
-      tap_mod6 <= '0;
-      tap_div6 <= '0;
       system <= '0;
       phase <= '0;
     end else begin
@@ -70,9 +68,6 @@ module aec_update_lane #(
           if (start) begin
             state <= PROLOGUE;
             prologue_step <= '0;
-            tap <= '0;
-            tap_mod6 <= '0;
-            tap_div6 <= '0;
             system <= '0;
             phase <= '0;
           end
@@ -88,15 +83,8 @@ module aec_update_lane #(
           if (last_phase) begin
             phase <= '0;
             system <= system + 2'd1;
-            if (system == 2'd3) begin
-              if (tap == 6'd47) begin
-                state <= DRAIN;
-              end else begin
-                tap <= tap + 6'd1;
-                tap_mod6 <= (tap_mod6 == 3'd5) ? 3'd0 : tap_mod6 + 3'd1;
-                tap_div6 <= (tap_mod6 == 3'd5) ? tap_div6 + 3'd1 : tap_div6;
-              end
-            end
+            if (system == 2'd3 && tap == 6'd47)
+              state <= DRAIN;
           end else begin
             phase <= phase + 3'd1;
           end
@@ -109,6 +97,40 @@ module aec_update_lane #(
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // TAP COUNTERS
+  logic launch;
+  logic tap_step;
+  logic tap_load;
+  logic tap_clk;
+
+  assign launch = (state == IDLE) && start;
+  assign tap_step = tap_end && (tap != 6'd47);
+  assign tap_load = launch | tap_step;
+
+  aec_clock_gate u_gate_tap (
+    .clk     (clk),
+    .enable  (tap_load),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    if (!rst_n) begin
+      tap <= '0;
+      tap_mod6 <= '0;
+      tap_div6 <= '0;
+    end else if (launch) begin
+      tap <= '0;
+      tap_mod6 <= '0;
+      tap_div6 <= '0;
+    end else begin
+      tap <= tap + 6'd1;
+      tap_mod6 <= (tap_mod6 == 3'd5) ? 3'd0 : tap_mod6 + 3'd1;
+      tap_div6 <= (tap_mod6 == 3'd5) ? tap_div6 + 3'd1 : tap_div6;
     end
   end
 
@@ -141,16 +163,50 @@ module aec_update_lane #(
 
   always_ff @(posedge clk) begin
     return_slot <= prologue_step[2:1];
-    if (prologue_return)
-      window[return_slot] <= hist_rd_data;
-    if (tap_return)
-      upcoming <= hist_rd_data;
-    if (tap_end) begin
-      window[0] <= window[1];
-      window[1] <= window[2];
-      window[2] <= window[3];
-      window[3] <= upcoming;
+  end
+
+  // A tap end shifts the window by one word, and wins over a prologue return
+  for (genvar slot = 0; slot < 4; slot++) begin : g_window
+    logic        load;
+    logic        gated_clk;
+    logic [63:0] shift_word;
+    logic [63:0] word;
+
+    assign load = (prologue_return && return_slot == 2'(slot)) || tap_end;
+
+    if (slot < 3) begin : g_inner
+      assign shift_word = window[slot + 1];
+    end else begin : g_last
+      assign shift_word = upcoming;
     end
+
+    aec_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word <= tap_end ? shift_word : hist_rd_data;
+    end
+
+    assign window[slot] = word;
+  end
+
+  logic upcoming_clk;
+
+  aec_clock_gate u_gate_upcoming (
+    .clk     (clk),
+    .enable  (tap_return),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (upcoming_clk)
+  );
+
+  always_ff @(posedge upcoming_clk) begin
+    upcoming <= hist_rd_data;
   end
 
   // STAGE 0: OPERANDS
@@ -308,11 +364,29 @@ module aec_update_lane #(
   logic signed [39:0] u_re [2];
   logic signed [39:0] u_im [2];
 
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      u_re[s4_side] <= (s4_first ? 40'sd0 : u_re[s4_side]) + 40'(group_re);
-      u_im[s4_side] <= (s4_first ? 40'sd0 : u_im[s4_side]) + 40'(group_im);
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    logic               load;
+    logic               gated_clk;
+    logic signed [39:0] sum_re;
+    logic signed [39:0] sum_im;
+
+    assign load = s4_valid && (s4_side == 1'(side));
+
+    aec_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      sum_re <= (s4_first ? 40'sd0 : sum_re) + 40'(group_re);
+      sum_im <= (s4_first ? 40'sd0 : sum_im) + 40'(group_im);
     end
+
+    assign u_re[side] = sum_re;
+    assign u_im[side] = sum_im;
   end
 
   // WORD TAGS
@@ -368,9 +442,18 @@ module aec_update_lane #(
       read_return <= read_tag[11];
   end
 
-  always_ff @(posedge clk) begin
-    if (read_return)
-      h <= coef_slot_data;
+  logic h_clk;
+
+  aec_clock_gate u_gate_h (
+    .clk     (clk),
+    .enable  (read_return),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (h_clk)
+  );
+
+  always_ff @(posedge h_clk) begin
+    h <= coef_slot_data;
   end
 
   // SHIFT AND ADD
