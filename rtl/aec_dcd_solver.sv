@@ -14,7 +14,8 @@ module aec_dcd_solver (
   output logic         busy,
   output logic         done,
   output logic [639:0] g,
-  input  logic         release_g
+  input  logic         release_g,
+  input  logic         scan_en
 );
 
   localparam int ISSUE_CYCLES = 32;   // 8 updates x 4 contexts
@@ -47,12 +48,9 @@ module aec_dcd_solver (
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      cycle <= '0;
     end else if (launch) begin
       busy <= 1'b1;
-      cycle <= '0;
     end else if (busy) begin
-      cycle <= cycle + 6'd1;
       if (cycle == 6'(RUN_CYCLES - 1)) begin
         busy <= 1'b0;
         done <= 1'b1;
@@ -62,25 +60,73 @@ module aec_dcd_solver (
     end
   end
 
+  // The cycle count and the loop state below load together on this clock
+  logic run_load;
+  logic run_clk;
+
+  assign run_load = launch | busy;
+
+  aec_clock_gate u_gate_run (
+    .clk     (clk),
+    .enable  (run_load),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    if (!rst_n || launch)
+      cycle <= '0;
+    else
+      cycle <= cycle + 6'd1;
+  end
+
   // GRAM MATRIX
   logic [31:0]        gram_re [10];
   logic [31:0]        gram_im [10];
   logic signed [32:0] diagonal [4];   // A_pp = G_pp.re + delta_q, exact
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 10; e++) begin
-      if (gram_valid && !busy && gram_entry == 4'(e)) begin
-        gram_re[e] <= gram_data[63:32];
-        gram_im[e] <= gram_data[31:0];
-      end
+  logic [9:0] gram_load;
+  logic [9:0] gram_clk;
+
+  // The banks keep their registers in the generate blocks, because one array written on
+  // several clocks draws a multiple-driver warning from the simulator
+  for (genvar e = 0; e < 10; e++) begin : gram_bank
+    assign gram_load[e] = gram_valid && !busy && gram_entry == 4'(e);
+
+    aec_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (gram_load[e]),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (gram_clk[e])
+    );
+
+    logic [31:0] re;
+    logic [31:0] im;
+
+    always_ff @(posedge gram_clk[e]) begin
+      re <= gram_data[63:32];
+      im <= gram_data[31:0];
     end
+
+    assign gram_re[e] = re;
+    assign gram_im[e] = im;
   end
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      for (int p = 0; p < 4; p++) begin
-        diagonal[p] <= $signed({gram_re[entry(p, p)][31], gram_re[entry(p, p)]}) + $signed({delta_q[31], delta_q});
-      end
+  logic diagonal_clk;
+
+  aec_clock_gate u_gate_diagonal (
+    .clk     (clk),
+    .enable  (launch),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (diagonal_clk)
+  );
+
+  always_ff @(posedge diagonal_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      diagonal[p] <= $signed({gram_re[entry(p, p)][31], gram_re[entry(p, p)]}) + $signed({delta_q[31], delta_q});
     end
   end
 
@@ -122,21 +168,43 @@ module aec_dcd_solver (
   assign eps_re = {{8{eps_data[31]}}, eps_data[31:16], 8'd0};
   assign eps_im = -{{8{eps_data[15]}}, eps_data[15:0], 8'd0};
 
-  always_ff @(posedge clk) begin
-    if (busy) begin
-      residual[0] <= written;
-      residual[1] <= residual[0];
-      residual[2] <= residual[1];
-      residual[3] <= residual[2];
-    end else if (eps_valid) begin
-      for (int s = 0; s < 4; s++) begin
-        for (int i = 0; i < 4; i++) begin
-          if (eps_slot == 2'(s) && eps_index == 2'(i)) begin
-            residual[s][2 * i] <= eps_re;
-            residual[s][2 * i + 1] <= eps_im;
-          end
+  // Every r_i of a slot has a gate of its own, because an eps word writes one r_i alone
+  logic [7:0][31:0] shifted [4];   // slot contents after one step of the ring
+  logic [3:0]       residual_load [4];
+  logic [3:0]       residual_clk [4];
+
+  assign shifted[0] = written;
+  assign shifted[1] = residual[0];
+  assign shifted[2] = residual[1];
+  assign shifted[3] = residual[2];
+
+  for (genvar s = 0; s < 4; s++) begin : residual_slot
+    for (genvar i = 0; i < 4; i++) begin : residual_part
+      assign residual_load[s][i] = busy || (eps_valid && eps_slot == 2'(s) && eps_index == 2'(i));
+
+      aec_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (residual_load[s][i]),
+        .reset   (1'b0),
+        .scan_en (scan_en),
+        .gclk    (residual_clk[s][i])
+      );
+
+      logic [31:0] re;
+      logic [31:0] im;
+
+      always_ff @(posedge residual_clk[s][i]) begin
+        if (busy) begin
+          re <= shifted[s][2 * i];
+          im <= shifted[s][2 * i + 1];
+        end else begin
+          re <= eps_re;
+          im <= eps_im;
         end
       end
+
+      assign residual[s][2 * i] = re;
+      assign residual[s][2 * i + 1] = im;
     end
   end
 
@@ -287,13 +355,13 @@ module aec_dcd_solver (
   end
 
   // Reset as well as launch clears the loop state, so that it is never unknown behind the gate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (!rst_n || launch) begin
       for (int s = 0; s < 4; s++) begin
         shift_k[s] <= '0;
         halted[s] <= 1'b0;
       end
-    end else if (busy) begin
+    end else begin
       shift_k[0] <= shift_k[3];
       shift_k[1] <= shift_k[0];
       shift_k[2] <= shift_k[1];
@@ -366,17 +434,32 @@ module aec_dcd_solver (
   assign solution_index = {s4_context, s4_p, s4_part};
   assign solution_step = 20'h08000 >> s4_k;
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      for (int n = 0; n < 32; n++) begin
-        solution[n] <= '0;
-      end
-    end else if (s4_advance) begin
-      if (s4_positive)
-        solution[solution_index] <= solution[solution_index] + solution_step;
+  logic [31:0] solution_load;
+  logic [31:0] solution_clk;
+
+  for (genvar n = 0; n < 32; n++) begin : solution_bank
+    assign solution_load[n] = launch || (s4_advance && solution_index == 5'(n));
+
+    aec_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (solution_load[n]),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (solution_clk[n])
+    );
+
+    logic [19:0] value;
+
+    always_ff @(posedge solution_clk[n]) begin
+      if (launch)
+        value <= '0;
+      else if (s4_positive)
+        value <= value + solution_step;
       else
-        solution[solution_index] <= solution[solution_index] - solution_step;
+        value <= value - solution_step;
     end
+
+    assign solution[n] = value;
   end
 
   always_comb begin

@@ -373,7 +373,8 @@ module aec_slice #(
     .eps_context  (eps_context),
     .eps_index    (eps_index),
     .eps_data     (eps_data),
-    .solver_start (solver_start)
+    .solver_start (solver_start),
+    .scan_en      (scan_en)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -392,7 +393,8 @@ module aec_slice #(
     .busy        (),
     .done        (solver_done),
     .g           (g),
-    .release_g   (release_g)
+    .release_g   (release_g),
+    .scan_en     (scan_en)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

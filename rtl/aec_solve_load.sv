@@ -21,7 +21,8 @@ module aec_solve_load (
   output logic [1:0]  eps_context,
   output logic [1:0]  eps_index,
   output logic [31:0] eps_data,
-  output logic        solver_start
+  output logic        solver_start,
+  input  logic        scan_en
 );
 
   // GRAM WORDS
@@ -31,17 +32,32 @@ module aec_solve_load (
   logic [3:0] gram_return_entry;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       gram_reading <= 1'b0;
-      entry <= '0;
-    end else if (start) begin
+    else if (start)
       gram_reading <= 1'b1;
+    else if (gram_reading && entry == 4'd9)
+      gram_reading <= 1'b0;
+  end
+
+  logic entry_load;
+  logic entry_clk;
+
+  assign entry_load = start | gram_reading;
+
+  aec_clock_gate u_gate_entry (
+    .clk     (clk),
+    .enable  (entry_load),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (!rst_n || start)
       entry <= '0;
-    end else if (gram_reading) begin
+    else
       entry <= entry + 4'd1;
-      if (entry == 4'd9)
-        gram_reading <= 1'b0;
-    end
   end
 
   assign gram_rd_en = gram_reading;
@@ -52,19 +68,37 @@ module aec_solve_load (
   logic [3:0] eps_word;                 // {context, index}
   logic       eps_returning;
   logic [3:0] eps_return_word;
+  logic       eps_granted;
+
+  assign eps_granted = eps_reading & err_grant;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       eps_reading <= 1'b0;
-      eps_word <= '0;
-    end else if (start) begin
+    else if (start)
       eps_reading <= 1'b1;
+    else if (eps_granted && eps_word == 4'd15)
+      eps_reading <= 1'b0;
+  end
+
+  logic eps_word_load;
+  logic eps_word_clk;
+
+  assign eps_word_load = start | eps_granted;
+
+  aec_clock_gate u_gate_eps_word (
+    .clk     (clk),
+    .enable  (eps_word_load),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (eps_word_clk)
+  );
+
+  always_ff @(posedge eps_word_clk) begin
+    if (!rst_n || start)
       eps_word <= '0;
-    end else if (eps_reading && err_grant) begin
+    else
       eps_word <= eps_word + 4'd1;
-      if (eps_word == 4'd15)
-        eps_reading <= 1'b0;
-    end
   end
 
   assign err_rd_en = eps_reading;
@@ -79,26 +113,66 @@ module aec_solve_load (
       eps_valid <= 1'b0;
     end else begin
       gram_returning <= gram_reading;
-      eps_returning <= eps_reading & err_grant;
+      eps_returning <= eps_granted;
       gram_valid <= gram_returning;
       eps_valid <= eps_returning;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gram_reading)
-      gram_return_entry <= entry;
-    if (eps_reading && err_grant)
-      eps_return_word <= eps_word;
-    if (gram_returning) begin
-      gram_entry <= gram_return_entry;
-      gram_data <= gram_rd_data;
-    end
-    if (eps_returning) begin
-      eps_context <= eps_return_word[3:2];
-      eps_index <= eps_return_word[1:0];
-      eps_data <= err_rd_data;
-    end
+  logic gram_return_clk;
+  logic eps_return_clk;
+  logic gram_out_clk;
+  logic eps_out_clk;
+
+  aec_clock_gate u_gate_gram_return (
+    .clk     (clk),
+    .enable  (gram_reading),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (gram_return_clk)
+  );
+
+  aec_clock_gate u_gate_eps_return (
+    .clk     (clk),
+    .enable  (eps_granted),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (eps_return_clk)
+  );
+
+  aec_clock_gate u_gate_gram_out (
+    .clk     (clk),
+    .enable  (gram_returning),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (gram_out_clk)
+  );
+
+  aec_clock_gate u_gate_eps_out (
+    .clk     (clk),
+    .enable  (eps_returning),
+    .reset   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (eps_out_clk)
+  );
+
+  always_ff @(posedge gram_return_clk) begin
+    gram_return_entry <= entry;
+  end
+
+  always_ff @(posedge eps_return_clk) begin
+    eps_return_word <= eps_word;
+  end
+
+  always_ff @(posedge gram_out_clk) begin
+    gram_entry <= gram_return_entry;
+    gram_data <= gram_rd_data;
+  end
+
+  always_ff @(posedge eps_out_clk) begin
+    eps_context <= eps_return_word[3:2];
+    eps_index <= eps_return_word[1:0];
+    eps_data <= err_rd_data;
   end
 
   // Start once both reads are done and their last words have reached the solver

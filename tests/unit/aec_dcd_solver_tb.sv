@@ -35,7 +35,8 @@ module aec_dcd_solver_tb;
     .busy        (busy),
     .done        (done),
     .g           (g),
-    .release_g   (release_g)
+    .release_g   (release_g),
+    .scan_en     (1'b0)
   );
 
   always #5 clk = ~clk;
