@@ -23,9 +23,16 @@ proc late_arrival {pin} {
   return $arrival
 }
 
-# The unit that holds a gate: its name less the wrapper and the cell
+# The unit that holds a gate: the leading unit instances of its name, less
+# generate scopes, the wrapper and the cell
 proc unit_of {name} {
-  set parts [lrange [split $name .] 0 end-2]
+  set parts {}
+  foreach part [split $name .] {
+    if {![string match u_* $part] || [string match u_gate* $part] || $part eq "u_icg"} {
+      break
+    }
+    lappend parts $part
+  }
   if {[llength $parts] == 0} {
     return slice
   }
@@ -106,6 +113,55 @@ if {[llength $after_gate] > 0} {
   set mean [expr {[tcl::mathop::+ {*}$after_gate] / double([llength $after_gate])}]
   pass tree [format "%d register and gate clock pins behind the gates, %.1f to %.1f ps after their gate's clock pin, mean %.1f ps" \
     [llength $after_gate] [tcl::mathfunc::min {*}$after_gate] [tcl::mathfunc::max {*}$after_gate] $mean]
+}
+
+# TEST ENABLE
+# Every gate must open on scan_en, through buffers and an even number of
+# inverters, or the chains behind it stop in shift
+proc scan_enable_source {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {$inversions % 2 == 0} {
+        return [$bterm getName]
+      }
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return ""
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set off_scan {}
+foreach gate $gates {
+  if {[scan_enable_source [$gate findITerm SE]] ne $scan_enable} {
+    lappend off_scan [$gate getName]
+  }
+}
+if {[llength $off_scan] > 0} {
+  fail scan "[llength $off_scan] gates do not open on $scan_enable: [lrange $off_scan 0 4]"
+} else {
+  pass scan "every gate's test enable is on $scan_enable"
 }
 
 # ENABLE TIMING
