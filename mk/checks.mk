@@ -20,10 +20,10 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
   bump-sources check-bump-sources check-bump-sources-bad check-ir-top check-ir-top-bad lint-checks \
   check-gates check-gates-bad scan-chain-file check-scan-chain-file check-scan-chain-file-bad check-scan-order-bad bench-latency-bad
 
-checks: check-slvt check-holdbuf check-clocks check-gates check-flat-timing check-scan-shift check-bist-svf check-bist-netlist check-xreset \
+checks: check-slvt check-holdbuf check-clocks check-gates check-gate-reset check-flat-timing check-scan-shift check-bist-svf check-bist-netlist check-xreset \
   check-shift-power check-bump-sources check-ir-top check-scan-chain-file check-pin-order
 
-checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-gates-bad check-flat-timing-bad check-scan-shift-bad \
+checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-gates-bad check-gate-reset-bad held-registers-bad check-flat-timing-bad check-scan-shift-bad \
   check-bist-svf-bad check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
   check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad bench-latency-bad xcheck-reset-rule-bad ir-split-bad
 
