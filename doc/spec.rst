@@ -200,8 +200,14 @@ multiplexers.
 * Each unit gets the slice's scan_en as a new input for its gates. No slice
   port, no cycle of any port and no RTL of the top change.
 * The enable reaches the gate one clock-tree branch earlier than the bank's
-  flops see their clock, so its setup is checked at the gate's clock pin
-  (the sign-off times the gates in every mode).
+  flops see their clock, so its setup is checked at the gate's clock pin.
+  ``make check-gates`` times every enable in every mode (setup at SS, hold
+  at FF), and traces every gate's test enable to scan_en, since in shift the
+  enables matter only through scan_en (review finding G1).
+* Every gate in front of a flop with a synchronous reset must open on reset.
+  ``make check-gate-reset`` checks this on the netlist (review finding G3).
+* The tree builder balances the bank flops with the rest of each unit, and
+  the slice's port registers may sit behind bank gates (review finding G4).
 
 Memories
 ~~~~~~~~
@@ -563,6 +569,55 @@ limits are a ceiling at twice each estimate (52,000 and 32,000 cells), since
 the requirements call their counts estimates and synthesis settings alone move
 a count by half.
 
+Held registers
+~~~~~~~~~~~~~~
+
+``make held-registers`` (``scripts/held_registers.py``) finds, in a
+synthesized slice, every flop whose D input returns its own stored value
+while one net (or two) is inactive, and groups the flops by that hold enable.
+The table is from the synthesized netlist of run 11 (release 1.1), before the
+bank clock gates:
+
+=============================== ====== ====== ===========
+unit                            flops  held   hold mux um2
+=============================== ====== ====== ===========
+u_solver                        2,837  2,272  347.2
+u_filter (lane)                 1,864  1,222  170.2
+u_filter.u_gram_update          792    769    102.7
+u_filter.u_eps                  633    624    98.7
+u_update                        1,696  612    101.2
+u_in                            204    175    25.2
+u_load                          129    119    15.1
+u_ctrl                          62     50     12.0
+u_result                        48     39     6.4
+u_mbist                         44     32     6.9
+pin registers                   88     0      0
+all                             8,397  5,914  885.6
+=============================== ====== ====== ===========
+
+Hold multiplexer area is the area of the cells between a flop's output and
+its D input that serve no other flop, so an AND-OR cell that also carries the
+new value counts in full, and the figure is an upper bound. A gate costs one
+ICGx1 (0.262 um2) and the BUFx12 that the layout puts on every gated clock
+net (0.233 um2), 0.496 um2 in all. Over the 5,914 held flops a multiplexer
+costs 0.150 um2 a flop (0.151 with the buffers that fan the enable out), so a
+gate pays off from 4 flops (w = floor(g / a) + 1). Every bank of 4 bits or
+more is gated (section Bank clock gates). Narrower banks keep their
+multiplexers: the state registers, 1-bit flags and 2- and 3-bit counters and
+fields listed with each unit in the RTL. By its own figures, 12 groups of 2 or
+3 flops would pay off at their width, with at most 0.13 um2 each (1.2 um2 in
+all), which is within the table's upper bound, and 2 groups of 4 flops in
+u_load (its entry counters) would pay off only at 5. We hold to the one
+pay-off width for all.
+
+The synthesized slice of run 12, with the gates, has 202 flops left that hold
+through a multiplexer by this test (31.8 um2), none in a group of 4 or more;
+135 of them are accumulators (BIST fail flags, solution entries), whose D
+returns the stored value only when the data added is zero. Every group of
+run 11 follows:
+
+.. include:: held_registers.rst
+
 Routed top by class
 ~~~~~~~~~~~~~~~~~~~
 
@@ -679,6 +734,15 @@ Changes since the freeze:
 
 Both changes are in the top's RTL (``aec_tap`` and ``aec_router``), so the
 slice and its views are unchanged and only the top is built again (run 10).
+
+* Release 1.2: every held register bank of the slice of 4 bits or more sits
+  behind its own clock gate (section Bank clock gates, review findings G1 to
+  G6). The reason is area and power: 5,914 of the slice's 8,397 flops held
+  their value through multiplexers of 885.6 um2 (section Size, Held
+  registers), and the requirements ask for clock gating throughout. The
+  change is in the slice's units alone. Every slice port keeps its cycle
+  timing, and every run of the testbench gives the same log as release 1.1's.
+  The top's RTL is unchanged.
 
 The floorplan at 53% gives these outlines (run 08), which are to be held from
 now on:
