@@ -113,7 +113,13 @@ set unbuffered_ports {core_clk cfg_clk tck scan_en test_mode}
 # the west column's lead over the spine grew from 69 ps to 179 ps there.
 set trunk_cell BUFx16f_ASAP7_75t_R
 set trunk_tap_cell BUFx16f_ASAP7_75t_R
-set trunk_pitch 250.0
+# Longest run of trunk between two repeaters. At 250 um the run to the
+# centre node fell from four segments to three when the die narrowed by 19 um
+# (run 12): a 250 um segment took 90 ps at the fast corner against 44 to
+# 63 ps for 190 um, the placement estimate missed it, and the route stage
+# met 90 ps hold misses into the first spine stage and buried it in hold
+# buffers. At 200 um every segment stays under 200 um on both outlines.
+set trunk_pitch 200.0
 # Delay cells and their delay at the slow corner (ps), the stronger one for groups of registers
 set delay_cell BUFx2_ASAP7_75t_R
 set delay_cell_ps 23.0
