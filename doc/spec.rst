@@ -199,6 +199,9 @@ multiplexers.
   idles, as in func.
 * Each unit gets the slice's scan_en as a new input for its gates. No slice
   port, no cycle of any port and no RTL of the top change.
+  ``make equiv-release-slice`` proves this for the synthesized slice against
+  the slice RTL of release 1.1, with scan_en and test_mode low and scan_out
+  left out.
 * The enable reaches the gate one clock-tree branch earlier than the bank's
   flops see their clock, so its setup is checked at the gate's clock pin.
   ``make check-gates`` times every enable in every mode (setup at SS, hold
