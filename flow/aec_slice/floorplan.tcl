@@ -127,9 +127,12 @@ source flow/aec_slice/pdn.tcl
 # PINS
 # Every port sits on the spine edge between the two coefficient groups, in a
 # fixed group order, so that both rows at the top see the same pin positions.
+# The pins are spread evenly over that stretch: packed, 61 of the 150 came
+# within 20 um (run 12's first slice), right beside the first spine stage's
+# fence at the top, where the top's routing was most crowded.
 set pins_from [expr {$core_llx + 3 * $macro_width + 2 * $coefficient_channel}]
 set pins_to [expr {$core_urx - 3 * $macro_width - 2 * $coefficient_channel}]
-constrain_pin_groups $pin_groups $pin_edge $pins_from $pins_to
+constrain_pin_groups $pin_groups $pin_edge $pins_from $pins_to 1
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 # SCAN FLOPS

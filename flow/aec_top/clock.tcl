@@ -337,6 +337,7 @@ estimate_parasitics -placement
 report_timing_scenes $stage_dir/before_repair $scenes
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+join_fenced_loads
 detailed_placement
 check_placement -verbose
 

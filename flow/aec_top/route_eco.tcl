@@ -23,16 +23,7 @@ report_timing_scenes $stage_dir/extracted $scenes
 # the trunk some 100 ps faster at the slow corner than extraction does, and
 # the lead grows by as much. The roots of the west tree, cfg_clk and tck get
 # the same cells, so that the three stay together for shift.
-set spine_pins {}
-set west_pins {}
-foreach pin [top_register_clock_pins core_clk] {
-  if {[regexp $spine_unit_pattern [lindex [split [get_full_name [get_cells -of_objects $pin]] .] 0]]} {
-    lappend spine_pins $pin
-  } else {
-    lappend west_pins $pin
-  }
-}
-set lead [expr {[mean_pin_arrival $spine_pins func_slow] - [mean_pin_arrival $west_pins func_slow]}]
+set lead [west_column_lead]
 set lead_cells [expr {max(0, int(round(($lead - $west_lead) / $delay_cell_ps)))}]
 puts [format "route: west column %.1f ps ahead of the spine, %d delay cells at the roots" $lead $lead_cells]
 
@@ -131,17 +122,7 @@ puts [format "route: %d flavor swaps on the taps, spread %.1f ps, delay cells %s
 # show only on extracted wires. The touched nets are routed again.
 set places [start_eco]
 if {$lead_cells > 0} {
-  foreach net [list [[ord::get_db_block] findNet clk_west] [port_net cfg_clk] [port_net tck]] {
-    set loads [branch_loads $net]
-    set cells [lmap iterm $loads {get_cells [[$iterm getInst] getName]}]
-    foreach cell $cells {
-      unset_dont_touch $cell
-    }
-    delay_pins [sta_pins $loads] clk_root_delay $lead_cells
-    foreach cell $cells {
-      set_dont_touch $cell
-    }
-  }
+  delay_west_roots clk_root_delay $lead_cells
 }
 dict for {column count} $trims {
   set tap [get_cells clk_tap_$column]
@@ -155,6 +136,7 @@ set port_cells [delay_early_groups $port_pins [top_register_clock_pins core_clk]
 puts "route: $port_cells delay cells in front of early port registers"
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_fenced_loads
 legalize_around $places
 fill_rows
 unroute_touched $places

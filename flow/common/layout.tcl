@@ -106,8 +106,11 @@ proc signal_ports {} {
   return $names
 }
 
-# Each group gets a stretch of the edge in proportion to its pin count, in the order given
-proc constrain_pin_groups {groups edge from to} {
+# Each group gets a stretch of the edge in proportion to its pin count, in
+# the order given. Spread, each pin of a group also gets an equal slot of
+# the stretch in bit order, instead of the placer packing the group at one
+# end of it.
+proc constrain_pin_groups {groups edge from to {spread 0}} {
   set total 0
   set group_pins {}
   foreach {group patterns} $groups {
@@ -126,8 +129,18 @@ proc constrain_pin_groups {groups edge from to} {
   foreach {group patterns} $groups {
     set pins [dict get $group_pins $group]
     set end [expr {$start + ($to - $from) * [llength $pins] / $total}]
-    set_io_pin_constraint -pin_names $pins -region $edge:[format %.3f $start]-[format %.3f $end]
-    set_io_pin_constraint -pin_names $pins -group -order
+    if {$spread} {
+      set slot [expr {($end - $start) / [llength $pins]}]
+      set slot_start $start
+      foreach pin $pins {
+        set slot_end [expr {$slot_start + $slot}]
+        set_io_pin_constraint -pin_names [list $pin] -region $edge:[format %.3f $slot_start]-[format %.3f $slot_end]
+        set slot_start $slot_end
+      }
+    } else {
+      set_io_pin_constraint -pin_names $pins -region $edge:[format %.3f $start]-[format %.3f $end]
+      set_io_pin_constraint -pin_names $pins -group -order
+    }
     set start $end
   }
 }
@@ -271,4 +284,62 @@ proc fence {name box cells} {
     $group addInst $inst
   }
   puts [format "floorplan: %s holds %d cells in %.1f x %.1f um" $name [llength $cells] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+# Repair buffers join no group, so an exclusive fence keeps them out even
+# where it has room, and they crowd its edges. A buffer or inverter near a
+# fence whose loads all sit in it joins that fence's group, down a chain of
+# them. Repeaters further out stay where they are: pulled in, a chain of
+# them left long wires that missed setup by 52 ps (run 12).
+proc join_fenced_loads {{reach 15.0}} {
+  set block [ord::get_db_block]
+  if {[llength [$block getRegions]] == 0} {
+    return 0
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set groups {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set group [[$iterm getInst] getGroup]
+          dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+        }
+      }
+      if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne ""} {
+        set group [lindex [dict values $groups] 0]
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach box [[$group getRegion] getBoundaries] {
+          set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+          set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+          if {max($dx, $dy) <= [dbu $reach]} {
+            set near 1
+          }
+        }
+        if {!$near} {
+          continue
+        }
+        $group addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "layout: $joined repair buffers joined the fences of their loads"
+  return $joined
 }

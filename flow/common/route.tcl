@@ -33,6 +33,7 @@ proc repair_global_routes {stage_dir scenes} {
   repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
+  join_fenced_loads
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
   estimate_parasitics -global_routing

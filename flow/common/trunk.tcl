@@ -212,6 +212,38 @@ proc branch_loads {net} {
   return $loads
 }
 
+# WEST COLUMN LEAD
+# Mean clock arrival of the spine stages less that of the west column's
+# registers, at the slow corner
+proc west_column_lead {} {
+  set spine_pins {}
+  set west_pins {}
+  foreach pin [top_register_clock_pins core_clk] {
+    if {[regexp $::spine_unit_pattern [lindex [split [get_full_name [get_cells -of_objects $pin]] .] 0]]} {
+      lappend spine_pins $pin
+    } else {
+      lappend west_pins $pin
+    }
+  }
+  return [expr {[mean_pin_arrival $spine_pins func_slow] - [mean_pin_arrival $west_pins func_slow]}]
+}
+
+# The roots of the west tree, cfg_clk and tck get the same cells, so that
+# the three stay together for shift
+proc delay_west_roots {name count} {
+  foreach net [list [[ord::get_db_block] findNet clk_west] [port_net cfg_clk] [port_net tck]] {
+    set loads [branch_loads $net]
+    set cells [lmap iterm $loads {get_cells [[$iterm getInst] getName]}]
+    foreach cell $cells {
+      unset_dont_touch $cell
+    }
+    delay_pins [sta_pins $loads] $name $count
+    foreach cell $cells {
+      set_dont_touch $cell
+    }
+  }
+}
+
 # Delay cells in front of pins that share a net, one after another. A group
 # of registers gets the stronger cell, which keeps its clock edges sharp.
 proc delay_pins {pins name count} {
