@@ -79,6 +79,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after the floorplan"
 
+# The top's testbench with checkers bound on the slices' clock gates, history macro and solver
+[[extra_bench]]
+top = "aec_slice_watch_tb"
+files = ["rtl/aec_fifo.sv", "rtl/aec_handshake.sv", "rtl/aec_core_regs.sv", "rtl/aec_stream_in.sv",
+         "rtl/aec_decorrelator.sv", "rtl/aec_router.sv", "rtl/aec_spine_stage.sv", "rtl/aec_merge.sv",
+         "rtl/aec_ref_out.sv", "rtl/aec_regfile.sv", "rtl/aec_tap.sv", "rtl/aec_bist_ctrl.sv", "rtl/aec_top.sv",
+         "tb/aec_tb.sv", "tb/aec_slice_watch_tb.sv"]
+plusargs = ["+test=rounding"]
+
 # Drop is judged at BIST power, with every macro active and the slices in parallel
 [power]
 workload = "test=bist"
