@@ -118,6 +118,13 @@ top = "aec_bist_fault_tb"
 files = ["tb/aec_stuck_bit.sv", "tb/aec_bist_fault_tb.sv"]
 plusargs = ["+stuck_high=33 +stuck_low=cc", "+stuck_high=cc +stuck_low=33", "+stuck_low=08"]
 
+# The main bench's shortest run again, with the output FIFO's rows in reset and the solver loaders' eps
+# word counters watched at their clock gates. It names the gates inside the design, so it runs on RTL only.
+[[extra_bench]]
+top = "aec_top_watch_tb"
+files = ["tb/aec_tb.sv", "tb/aec_top_watch_tb.sv"]
+plusargs = ["+test=rounding"]
+
 # Drop is judged at BIST power, with every macro active and the slices in parallel
 [power]
 workload = "test=bist"
