@@ -13,7 +13,7 @@ measure these.
 
 Each check has a make target and fails when it cannot run, for example on a
 missing file, a crash or a constraint that matches nothing. Each is shown to
-fail once on a bad input kept under ``tests/cases/``, with a target
+fail once on a bad input kept under ``tests/cases/`` or ``tests/bad/``, with a target
 ``<check>-bad`` that passes only when the check fails there. ``make checks``
 and ``make checks-bad`` run them all. The layout checks are OpenROAD Tcl and
 the simulations are plain SystemVerilog benches. ``tools/checks.mk`` names
@@ -45,6 +45,10 @@ check-bump-sources    feed points match the M9 straps      routed top DEF, commi
 check-ir-top          top drop within 1.6%, slices spread  routed top DEF, sign-off power reports
 check-scan-chain-file chain file and scan tables current   routed netlists, committed chain file
 check-pin-order       pin order and its note current       routed top DEF, committed pin order
+check-gates           every gate enable timed and met,     routed slice DEF and SPEF, each mode
+                      every test enable on scan_en         and corner
+check-gate-reset      reset opens every gate in front of   synthesized slice netlist
+                      a synchronously reset flop
 ===================== ==================================== ==========================================
 
 The simulations run in four states from an unknown start, with the kit's
@@ -99,6 +103,39 @@ own tree latency (from its timing model) behind the pin.
 Registers on the falling edge (the TAP's ``tdo`` stage) are counted but left
 out of the figures. The latency inside a slice is the model's, and only flat
 timing shows the real one.
+
+Clock gates
+-----------
+
+``scripts/check_gates.tcl`` reads the routed slice one mode and one corner a
+session (``make check-gates`` runs func, shift, capture and bist at SS and
+FF). It counts the clock gates by unit, measures the tree behind each gate
+(the clock arrival at every register and gate behind it, less the arrival at
+the gate's own clock pin), and times every gate's enable: setup at SS, hold
+at FF. An enable with no timed path fails, as does a gate whose test enable
+does not reach ``scan_en`` through buffers and an even number of inverters,
+since the chains behind it would then stop in shift. The bad case
+(``tests/bad/gates_bad``) cuts one enable and takes another gate off
+``scan_en``, and must fail on both.
+
+``scripts/check_gate_reset.py`` (``make check-gate-reset``) reads the
+synthesized slice and its cells' Liberty functions. It holds the
+synchronized reset asserted, with every other input and every register
+unknown, and finds each flop whose D is then known: a flop with a
+synchronous reset. Every clock gate in front of one must have its enable
+forced to 1, or the flop would take its reset only in the cycles in which
+its own enable happens to be high. The bad case removes the reset term of
+one gate in a copy of the netlist.
+
+Held registers
+--------------
+
+``scripts/held_registers.py`` (``make held-registers``) counts the flops of
+a synthesized slice whose D returns the stored value while one net, or two,
+is inactive, groups them by that net, and prices the hold multiplexers
+against a clock gate (specification, section Size, Held registers). Its bad
+inputs are a netlist with an unknown cell, one with a line it cannot read
+and one with no flop.
 
 Flat timing
 -----------
@@ -383,120 +420,104 @@ Mutants
 The sign-off mutants check runs the main testbench on mutants drawn from the
 RTL, 30 over all modules and 20 more in control logic, and needs 26 and 14 of
 them caught. The slice's mutants are placed in slice 0 of the top's bench, so
-both levels are judged at the top's ports. The top's configuration adds the
-BIST fault bench (``tb/aec_bist_fault_tb.sv``) as an extra bench, which the
-check counts outside a release. It caught nothing that the main bench missed.
+both levels are judged at the top's ports. Extra benches count outside a
+release: the top's BIST fault bench (``tb/aec_bist_fault_tb.sv``), and a
+watch bench at each level (``tb/aec_slice_watch_tb.sv``,
+``tb/aec_top_watch_tb.sv``) that runs the locked testbench unchanged with
+checks bound on the clock gate cells and the history macros. Those are the
+only scopes that the check's flattened mutant netlist keeps, so a check on
+any other internal signal cannot run there.
 
-===== ======= =================== ================== ======================
-level draw    main bench alone    survivors          also replaced
-===== ======= =================== ================== ======================
-slice all     27 of 30 (90%)      12, 16, 22         1 equivalent, 1 set
-                                                     aside
-slice control 20 of 20 (100%)     none
-top   all     27 of 30 (90%)      4, 10, 30          2 equivalent
-top   control 19 of 20 (95%)      100
-===== ======= =================== ================== ======================
+===== ======= ================ ================ ============ =============
+level draw    main bench alone with the watch   survivors    also replaced
+                               benches          left
+===== ======= ================ ================ ============ =============
+slice all     26 of 30 (87%)   28 of 30 (93%)   16, 28       1 set aside
+slice control 20 of 20 (100%)  20 of 20         none
+top   all     26 of 30 (87%)   28 of 30 (93%)   11, 30       1 equivalent
+top   control 19 of 20 (95%)   19 of 20         108
+===== ======= ================ ================ ============ =============
 
 These figures come from ``signoff run ... --only mutants`` at both levels on
-commit ``df361e3``, whose RTL and bench are unchanged since. They equal those
-of the release run.
+the RTL of run 12. The bank clock gates moved the draw, so the numbers are
+not release 1.1's.
 
-No port shows any of the seven survivors, so we argue them here instead of
-testing them. The sign-off bench may not reach inside ``dut``, and a check on
-an internal signal would test how the logic is built rather than what it
-does.
+The watch benches catch four survivors of the main bench, each with a rule
+of the design, not a copy of the mutated expression:
 
-* Slice 12, ``u_hist.chip_enable`` with its request term stuck at 1. The
-  history macro then reads in every idle cycle, and during a March run that
-  leaves it out it also takes the run's writes. Each reader of
-  ``hist_rd_data`` (the filter's x and Gram pair, the update lane's window,
-  the BIST comparator) registers it at the edge after its own read, which is
-  the edge at which an extra read would begin, so no reader sees the word of
-  an extra read. Every March run ends in the SRAM clear, which writes all 256
-  words, so nothing written during the run outlasts it.
-* Slice 16, the ring address of ``u_solver.halted``. The write of
-  ``halted[0]`` goes to entry 1, where the later write ``halted[1] <=
-  halted[0]`` wins. ``halted[0]`` then keeps the 0 of launch, and a context's
-  mark is lost one cycle after it is set. The flag is redundant. A context
-  halts when no k' meets the compare, and then neither its residual nor its k
-  changes, so the same compare fails at every later visit (specification,
-  section DCD solver, step b).
-* Slice 22, ``tag[4]`` left out of ``u_update.pipeline_busy``. The OR is read
-  only in DRAIN, which begins eight cycles after the last word enters the
-  pipeline. No word enters during DRAIN, so stage 4 is empty whenever the OR
-  is read.
-* Top 4, ``u_merge.u_fifo.g_row[29].u_gate.reset`` stuck at 0, so row 29 of
-  the output FIFO no longer loads while reset is asserted. The row has no
-  reset of its own. The pointers and the count are reset, so the row is
-  popped only after a push has written it, and ``mic_out_data`` loads only on
-  a pop.
-* Top 10, the reset value of ``u_core_regs.ctl_mu_shift`` (0 instead of 1).
-  The configuration handshake sends the register file's copy continually,
-  and the first copy after a core reset replaces every shadow field. The
-  streams open only once ``config_loaded`` is set, and a slice takes MU_SHIFT
-  only at a microphone frame start, so no frame uses the reset value. With
-  cfg_rst_n held low or cfg_clk stopped no copy arrives and the streams stay
-  closed.
-* Top 30, ``u_port_reset.stage1_n`` stuck at 1. The port reset is still
-  asserted with rst_n, but is released one edge after it instead of two. It
-  only gates ``mic_in_ready`` and ``ref_in_ready`` with each input's ready
-  register, which the core reset clears and which stays low through the SRAM
-  clear.
-* Top 100 (control), ``u_slice0.u_load.eps_valid`` inverted in the write
-  enable of one residual word, ``u_slice0.u_solver.residual[1][6]``. This is
-  r_3.re of context 3, the last of the 16 eps words. The word is then written
-  in the idle solver cycles in which eps_valid is low and the loader's held
-  context and index are 3 and 3, and not in the cycle of the word itself.
-  Before the last word of a load this writes the previous group's value,
-  which is overwritten later. The loader holds eps_data after the last word
-  and starts the solver only after eps_valid has been low for a cycle, and
-  the solver clock runs through LOAD, so the word is written with its own
-  value before launch. The residual at launch is the design's, and the ring
-  is not read outside a run.
+* Slice 9, ``u_hist.chip_enable`` with its request term stuck at 1: the
+  history macro may be enabled only while the clock of one of its users
+  runs (input capture, filter lane, update lane, or the BIST engine with the
+  SRAM clear).
+* Slice 27, the filter lane's drain gate without its TAPS term: after the
+  last tap step of a filter phase, the drain clock runs for at least 8
+  cycles before the phase ends.
+* Top 7, ``u_merge.u_fifo.g_row[29].u_gate.reset`` stuck at 0: every row of
+  the output FIFO is loaded at each core edge while reset is asserted.
+* Top 9, the solver loader's eps word gate opened on every refused read
+  (``eps_granted`` stuck at 1): the counter steps exactly 17 times in a load,
+  once to clear and once a word. The check is close to the enable itself.
+  No bench run shows the mutant elsewhere, because every refused stretch of
+  the error SRAM is 32 cycles, two whole turns of the 16-word counter.
 
-We also checked each argument in simulation. All twelve runs were repeated
-on a copy of the RTL, not kept, that carries each mutant's change beside the
-original logic and compares the two where the change could leave its block.
-There were no differences in 56,350 history samples, 21,060 busy solver
-cycles (346 of them on a halted context), 5,139 DRAIN cycles, 19,712 pops of
-the output FIFO, 87 frame starts, both input readies in every half cycle,
-and 585 solver launches. The changed signal itself differed from the
-original in 30,355, 2,538, 585 and 5,179 cycles for slice 12, slice 16,
-slice 22 and top 100.
+No gate, macro or port shows the five that are left, so we argue them here:
+
+* Slice 16, the ring address of ``u_solver.halted``, and top 108 (control),
+  the flag's clear held on. A context halts when no k' meets the compare,
+  and then neither its residual nor its k changes, so the same compare fails
+  at every later visit (specification, section DCD solver, step b): the flag
+  is redundant. The slice watch bench also checks that a context carries the
+  mark exactly when it has failed a compare since launch, which catches
+  slice 16 on the RTL, but its check is bound in the solver and so is absent
+  from the mutant runs.
+* Slice 28, ``tag[i][11]`` left out of ``u_update.pipeline_busy``. The OR is
+  read only in DRAIN, which begins eight cycles after the last word enters
+  the pipeline, and stages 1 to 7 were empty in every DRAIN cycle of the 12
+  runs.
+* Top 11, the reset value of ``u_core_regs.ctl_mu_shift`` (0 instead of 1).
+  The first configuration copy after a core reset replaces every shadow
+  field before any frame starts: the wrong value stood for 21 to 28 cycles a
+  run, and no frame started and slice 0 loaded no MU_SHIFT in that window.
+* Top 30, ``u_port_reset.stage1_n`` stuck at 1. The port reset is released
+  one edge early, but only gates ``mic_in_ready`` and ``ref_in_ready`` with
+  each input's ready register, which the core reset clears.
+
+Each argument was also run in simulation: the main bench's twelve runs and
+the BIST fault runs pass with each of these mutants, and the scratch checks
+that measured the figures above were not kept.
 
 Results
 -------
 
-The figures below come from run 11, the clean run of release 1.1: the routed
+The figures below come from run 12, the clean run of release 1.2: the routed
 slice and the routed top (``final``) of both levels, checked by
-``make checks`` as the last step of ``make signoff``.
+``make checks`` as the last step of ``make signoff``
+(``runs/12-release.rst`` has them with run 11's beside them).
 
 ================== ===== ========================================================== ======
 check              level figure                                                     result
 ================== ===== ========================================================== ======
-SLVT share         slice 4.54% of 45,634 cells                                      pass
-SLVT share         top   10.17% of 35,591 cells                                     pass
-hold buffers       slice 1,678 cells, 140.4 um2, 1.99%                              pass
-hold buffers       top   4,672 cells, 402.7 um2, 7.52%                              pass
-clocks, SS         slice insertion 308 to 328 ps, skew 20.0 ps                      pass
-clocks, FF         slice insertion 163 to 179 ps, skew 15.8 ps                      pass
-clocks, SS         top   slice clock pins 751.3 to 758.6 ps, spread 7.3 ps          pass
-flat timing        both  worst setup +18.6 ps (SS), worst hold +5.3 ps (FF), every  pass
+SLVT share         slice 5.78% of 41,138 cells                                      pass
+SLVT share         top   7.77% of 38,843 cells                                      pass
+hold buffers       slice 2,779 cells, 230.1 um2, 3.45%                              pass
+hold buffers       top   5,243 cells, 445.4 um2, 8.03%                              pass
+clocks, SS         slice insertion 302.2 to 385.7 ps, skew 83.5 ps                  pass
+clocks, FF         slice insertion 159.7 to 210.1 ps, skew 50.4 ps                  pass
+clocks, SS         top   slice clock pins 752.9 to 758.9 ps, spread 5.9 ps          pass
+clock gates        slice 138 gates, enable setup +439.5 ps (SS), hold +50.0 ps      pass
+                         (FF), every mode; every test enable on scan_en
+gate reset         slice 457 reset-driven flops, 24 gates forced open by reset      pass
+flat timing        both  worst setup +22.6 ps (SS), worst hold +7.4 ps (FF), every  pass
                          mode
-scan shift         slice 4 chains of 2,099 and 2,100                                pass
 scan shift         top   4 chains of 18,469 to 18,479, 11 lockup latches each       pass
-memory BIST        top   the SVF's 547 tck cycles on the routed netlists, 154 bits  pass
-                         compared, 0 wrong
+memory BIST        top   547 tck cycles, 154 bits compared, 0 wrong                 pass
 four-state reset   slice 0 unknown in 600 cycles                                    pass
-feed points        top   1,575 VDD and 1,575 VSS points match the M9 straps         pass
-shift power        slice shift 13.02 mW of logic against BIST 3.10 mW; drop at      pass
-                         shift 0.211% (VDD), 0.229% (VSS), limit 0.8%
-shift power        top   BIST 334.1 mW against shift 144.6 mW in all                pass
-top drop, spread   top   VDD 0.253%, VSS 0.257% (limit 1.6%)                        pass
-chain file         both  doc/scan_chains.txt and the scan tables match              pass
-pin order          top   doc/pin_order.csv and its note match                       pass
+shift power        slice drop at shift 0.267% (VDD), 0.256% (VSS), limit 0.8%       pass
+shift power        top   BIST 326.6 mW against shift 141.5 mW in all                pass
+top drop, spread   top   VDD 0.275%, VSS 0.356% (limit 1.6%)                        pass
+feed points        top   217 M9 straps a rail, 1,525 VDD and 1,575 VSS points       pass
+chain file, pins   both  doc/scan_chains.txt, doc/pin_order.csv match               pass
 ================== ===== ========================================================== ======
 
-``make checks-bad`` ran on the working build of run 11, whose routed DEFs
-equal the clean run's, and every bad input failed as expected (``ir-split-bad``
-and ``xcheck-reset-rule-bad`` included).
+``make checks-bad`` ran on run 12's clean build after the release runs; its
+result is in ``runs/12-release.rst``.

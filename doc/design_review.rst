@@ -321,3 +321,103 @@ Second set of cases
        slices, the pins and the bump plan are unchanged.
      - Sign-off drop check at the top: 0.98% (VDD) and 1.18% (VSS) (run 11,
        ``runs/11-top-grid.rst``).
+
+Bank clock gates
+----------------
+
+The change of section Bank clock gates (release 1.2) was given, with the
+requirements, to a reviewer who had no part in it, and who worked the cases
+below through the plan and the released RTL. G6 was found by the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - In shift, scan_en holds every gate's test enable at 1. OpenSTA then
+       passes no clock edge through a unit gate, so a bank gate behind it
+       has no clock and its enable no timed path (a two-level netlist gave
+       no path with SE at 1, 1,100 ps of slack with SE at 0). A check that
+       requires a timed enable in every mode would fail on every bank gate.
+     - medium
+     - The router's timer, which runs ``make check-gates``, does propagate
+       the clock through the gates in shift, and times every enable there
+       too. The check also traces every gate's test enable to scan_en
+       through buffers and an even number of inverters, which is what shift
+       needs.
+     - ``make check-gates`` (run 12): 138 gates, every test enable on
+       scan_en, every enable timed in all four modes. ``make
+       check-gates-bad`` cuts one enable and takes one gate off scan_en,
+       and fails on both.
+   * - G2
+     - About 6,000 hold multiplexers go, so the slice's cells shrink by 6 to
+       10% and its utilization at the held outline falls from 52.7% to
+       about 51%, at the edge of the floorplan check's 53% within 2 points.
+       The plan cited a table of held registers that did not exist.
+     - medium
+     - The floorplan sizes the core from the synthesized area, so the
+       outline follows the smaller slice at 3:1 and 53%, and the top follows
+       from its scripts. The table is in section Size, Held registers.
+     - Run 12: slice core 308.88 x 101.52 um (from 313.74 x 103.14), 53.1%
+       routed; ``make check-floorplan``.
+   * - G3
+     - A bank with a synchronous reset whose gate has its reset input tied
+       low takes its reset only in reset cycles in which its enable happens
+       to be high. The BIST fail flags or the solver's busy and done would
+       then keep a power-up value. No simulation from zeros shows it, and
+       the four-state gate model is optimistic (an unknown enable still
+       gives the flop behind it an edge).
+     - medium
+     - ``make check-gate-reset``: a three-valued simulation of the slice
+       netlist with the synchronized reset asserted finds every flop whose
+       D is then known, and fails any gate in front of one whose enable is
+       not forced to 1.
+     - ``make check-gate-reset`` (run 12): 457 reset-driven flops, 24 gates
+       forced open by reset, 114 gates with 5,854 flops and no reset behind
+       them. ``make check-gate-reset-bad`` removes the reset term of one
+       gate and fails on it.
+   * - G4
+     - A bank gate adds a second gate level (54 to 118 ps at SS for the
+       cell alone) and a subtree below it. Unless the tree builder balances
+       it, bank flops clock later than the registers around them, and the
+       slice's port registers behind bank gates (res_data, bist_fail) could
+       break the port skew limit of 62.5 ps.
+     - medium
+     - None needed in the design: the tree builder balances gated branches.
+       The port registers stay behind their gates.
+     - Sign-off clocks and slack of the slice (run 12): port skew 29.4 ps
+       at SS, clock latency 282.9 to 359.3 ps, setup +43.4 ps, hold +8.6 ps.
+   * - G5
+     - A gate enable stuck at 1 on a bank that takes SRAM read data reloads
+       the same word while the macro holds its output, so the testbench may
+       not see it, and the mutant proof cuts the macros out and cannot
+       replace it. Two more survivors would take the slice below the mutant
+       bar of 26 of 30.
+     - low
+     - Run the mutant check before the RTL lands and answer every survivor
+       with a better test. The check drew two survivors on new enables:
+       slice 27 (the filter lane's drain gate without its TAPS term) and
+       top 9 (the solver loader's eps word counter gate opened on every
+       refused read). The slice and top watch benches, extra benches that
+       run the locked testbench with checks bound on the clock gates and
+       the history macro, catch both.
+     - Sign-off mutant check (run 12), main bench alone: slice 26 of 30 and
+       20 of 20, top 26 of 30 and 19 of 20; with the watch benches 28 of 30
+       at both levels. The survivors left change nothing at a gate, macro
+       or port (project checks, section Mutants).
+   * - G6
+     - Every gated clock is a scheduling domain of its own to the testbench's
+       simulator. With 1,104 gates in the eight slices, the twelve runs take
+       100 s of processor time in ``make bench`` against 18.6 s before, and
+       67 to 81 s in the sign-off's bench check, over the 40 s that the
+       sign-off asks for, so its gate-level runs and mutants take longer.
+       Found by the testbench.
+     - low
+     - None in the design: the gate model is the kit's, and the bench is
+       locked. The sign-off's time grows with it (run record).
+     - Sign-off bench check (run 12): all runs pass, 67 to 81 s in all.

@@ -8,7 +8,7 @@ and a west column with the stream, register, TAP, BIST and reset logic. The
 streams leave on the north edge, every other signal on the west edge, and the
 south edge has no pins.
 
-Release 1.1 is the design of run 11: both levels built from a clean
+Release 1.2 is the design of run 12: both levels built from a clean
 checkout to GDS and through the whole sign-off in every mode, which both
 pass. Each figure below names the run it comes from.
 
@@ -64,10 +64,10 @@ Outline, layers and pins
 ------------------------
 
 ======================== ============================
-figure                   run 08
+figure                   run 12
 ======================== ============================
-slice outline            315.90 x 105.30 um (3:1)
-die                      1415.88 x 235.98 um (6:1)
+slice outline            311.04 x 103.68 um (3:1)
+die                      1396.44 x 232.74 um (6:1)
 west column              123.66 um
 spine height             21.06 um
 channel between slices   8.10 um
@@ -166,21 +166,22 @@ deliver core_clk to the audio subsystem's stream registers at that mean
 arrival, and cfg_clk and tck to their masters likewise. The block has no clock
 multiplexer, and test_mode and scan_en only force its clock gates open, so
 each clock reaches the same registers over the same tree in every mode. The
-sign-off run of run 11 gives these arrivals, equal in func, shift, capture
+sign-off run of run 12 gives these arrivals, equal in func, shift, capture
 and bist:
 
 ======== ========= ========= ========= =====================================
 clock    SS        TT        FF        port registers
 ======== ========= ========= ========= =====================================
-core_clk 957.4 ps  673.9 ps  509.2 ps  466 (streams, spine ports)
-cfg_clk  910.8 ps  623.5 ps  457.1 ps  92 (register port)
-tck      939.8 ps  659.3 ps  495.1 ps  10 (TAP port)
+core_clk 965.4 ps  680.9 ps  515.4 ps  466 (streams, spine ports)
+cfg_clk  964.4 ps  659.7 ps  483.4 ps  92 (register port)
+tck      955.8 ps  668.9 ps  501.4 ps  10 (TAP port)
 ======== ========= ========= ========= =====================================
 
-Over all the top's registers core_clk arrives 966.9 to 1,146.1 ps after the
-pin at SS (mean 1,024.8 ps, check-clocks, run 11). The slices' clock pins are
-reached 751.3 to 758.6 ps after the core_clk pin at SS (7.3 ps apart), and
-their registers sit the slice's own tree, about 303 ps at SS, behind that.
+Over all the top's registers core_clk arrives 971.3 to 1,161.4 ps after the
+pin at SS (mean 1,033.7 ps, check-clocks, run 12). The slices' clock pins are
+reached 752.9 to 758.9 ps after the core_clk pin at SS (5.9 ps apart), and
+their registers sit the slice's own tree, about 357 ps at SS in its timing
+model, behind that.
 
 Resets
 ------
@@ -292,7 +293,7 @@ M9          2.0         6.4         top       mesh, the block's supply pins
 =========== =========== =========== ========= ==========================================
 
 The M9 straps run north to south over the full core height, a VSS strap
-3.2 um west of each VDD strap, one pair every 6.4 um (220 of each). The M8
+3.2 um west of each VDD strap, one pair every 6.4 um (217 of each, run 12). The M8
 straps run east to west, 2 um wide and 1 um apart with the rails
 alternating, one pair every 6 um. The kit allows no strap wider than 2 um
 on M8 and M9, and wants 1 um between edges longer than 1 um, so each of the
@@ -327,20 +328,22 @@ aec_top   1.6%       from the bumps to the slices' M6 pins and the 11.2 mV
 sum       2.4%       from the bumps to every cell and macro        16.8 mV
 ========= ========== ============================================= ===========
 
-At 1.25 times nominal power the sum becomes 3%. With the slice's 0.49% and
-the top's 0.98% (VDD) and 1.18% (VSS) from the sign-off drop check, the levels
-add to 1.47% and 1.67% at nominal power, or 1.84% and 2.09% at 1.25 times
-(run 11). With each slice's current spread over its vias the top reads 0.25%
-on both rails (check-ir-top, run 11).
+At 1.25 times nominal power the sum becomes 3%. With the slice's 0.35% (VDD)
+and 0.40% (VSS) and the top's 1.14% (VDD) and 0.95% (VSS) from the sign-off
+drop check, the levels add to 1.49% and 1.35% at nominal power, or 1.86% and
+1.69% at 1.25 times (run 12). With each slice's current spread over its vias
+the top reads 0.28% (VDD) and 0.36% (VSS) (check-ir-top, run 12).
 
 The macros draw their given power in this analysis: 2.4 mW for each
 256x128, 1.4 mW for the 256x64 and 0.8 mW for each of the other two, which
 makes 17.4 mW a slice and 139.2 mW for the 72 macros. Sign-off takes the BIST
-power, with all slices running in parallel: 334.1 mW for the block (41.16 mW a
-slice and 4.8 mW in the top's own cells), which is 477 mA on each rail at
-0.7 V, about 59 mA for each slice (run 11). Scan shift draws more logic power
-in a slice (13.0 mW against 3.1 mW) but far less in all (144.7 mW), and its
-drop in the slice is 0.23% at the worst pattern (project checks, run 10).
+power, with all slices running in parallel: 326.6 mW for the block (40.24 mW a
+slice and 4.7 mW in the top's own cells), which is 467 mA on each rail at
+0.7 V, about 57 mA for each slice (run 12). On the testbench's sustained
+workload the block draws 332.6 mW (40.99 mW a slice, ``make
+power-workload``, run 12). Scan shift draws more logic power in a slice
+(12.6 mW against 2.2 mW) but far less in all (141.5 mW), and its drop in the
+slice is 0.27% at the worst pattern (project checks, run 12).
 
 SRAM views and estimates
 ------------------------
@@ -366,16 +369,17 @@ The four fakeram macros of the kit are models, not memories with a layout:
 Limits of the sign-off
 ----------------------
 
-Both levels pass their whole sign-off in run 11, and nothing is open. These
+Both levels pass their whole sign-off in run 12, and nothing is open. These
 limits of that sign-off stand:
 
-* The sign-off DRC runs the kit's deck on 682 of the top's 3,408 windows.
-  The markers in rules that the kit's stock blocks break too (2,334,385 at
-  the top, most of them V7.M8.AUX.2 and V6.M7.AUX.2 on the grid's via
+* The sign-off DRC runs the kit's deck on 672 of the top's 3,360 windows (run 12).
+  The markers in rules that the kit's stock blocks break too (2,257,788 at
+  the top in run 12, most of them V7.M8.AUX.2 and V6.M7.AUX.2 on the grid's via
   arrays) are not judged.
 * The sign-off drop check loads each slice at the centre column of its M6
-  pins (0.98% VDD and 1.18% VSS at the top, run 11). With each slice's
-  current spread over its vias the top reads 0.25% (check-ir-top). The
+  pins (1.14% VDD and 0.95% VSS at the top, run 12). The figure moves with
+  where the M7 straps fall against those columns. With each slice's current
+  spread over its vias the top reads 0.28% and 0.36% (check-ir-top). The
   chip's bump map must be at least as dense as the one assumed here.
 * Power, drop and the timing of paths at a macro rest on the fakeram
   figures (section SRAM views and estimates).

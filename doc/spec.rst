@@ -555,22 +555,25 @@ runs at LANES 1:
 ============ ============ ============ ==========================================
 level        synthesized  routed       note
 ============ ============ ============ ==========================================
-aec_slice    40,805       45,634       taps, tree and hold buffers included
-aec_top      15,897       35,591       hold buffers included, slices not counted
-all levels   \-           341,727      eight slices and the top, logic cells only
+aec_slice    35,643       41,138       taps, tree and hold buffers included
+aec_top      15,897       38,843       hold buffers included, slices not counted
+all levels   \-           300,991      eight slices and the top, logic cells only
 ============ ============ ============ ==========================================
 
-The counts are from the sign-off of run 11, the release (the count in all
-levels is 8 x 40,729 + 15,895 logic cells, without taps and fill). The slice
-has not changed since run 08. The top's two RTL changes since the freeze
-moved its counts from 15,874 and 36,697 (run 09). The first synthesis (run 01) measured the reason: the DCD solver alone
-is about 14,000 cells with 2,804 flops, because ASAP7 has no enable flop and
-every held register costs a multiplexer. The slice came to 45,239 cells at
-LANES 1, 51,914 at LANES 2 and 68,297 at LANES 4, so we took LANES 1, the
-nearest to the estimate, which the requirements accept. The locked size
-limits are a ceiling at twice each estimate (52,000 and 32,000 cells), since
-the requirements call their counts estimates and synthesis settings alone move
-a count by half.
+The counts are from the sign-off of run 12, the release of 1.2 (the count in
+all levels is 8 x 35,637 + 15,895 logic cells, without taps and fill). Release 1.1
+(run 11) counted 40,805 and 45,634 in the slice, 35,591 routed in the top and
+341,727 in all. The bank clock gates took the slice's hold multiplexers out
+(section Held registers). The top's RTL has not changed, but its layout on the
+new slice needed more hold buffers (run 12). The first synthesis (run 01)
+measured why the slice is large: the DCD solver alone is about 14,000 cells
+with 2,804 flops, because ASAP7 has no enable flop and every held register
+cost a multiplexer. The slice came to 45,239 cells at LANES 1, 51,914 at
+LANES 2 and 68,297 at LANES 4, so we took LANES 1, the nearest to the
+estimate, which the requirements accept. The locked size limits are a
+ceiling at twice each estimate (52,000 and 32,000 cells), since the
+requirements call their counts estimates and synthesis settings alone move a
+count by half.
 
 Held registers
 ~~~~~~~~~~~~~~
@@ -624,42 +627,48 @@ run 11 follows:
 Routed top by class
 ~~~~~~~~~~~~~~~~~~~
 
-The top grows from 15,897 synthesized cells to 35,591 routed. ``make
+The top grows from 15,897 synthesized cells to 38,843 routed. ``make
 size-top`` (``scripts/size_classes.tcl``) sorts every cell of a routed top into
 exactly one class by the instance name and master that the flow gives it, and
 fails on a cell that fits no class or more than one. Synthesized cells are the
 ones whose names stand in the synthesized netlist. They are split by how their
 master changed: not at all, by the floorplan's scan swap alone, or by repair
 (drive or flavor) after it. The figures below are from its run on the routed
-database of run 11 (``build/checks/size_top/classes.txt``).
+database of run 12 (``build/checks/size_top/classes.txt``), with run 11's
+in the text where they differ.
 
 =================================== ======================================== ======== ====== =========== =======
 class                               named                                    cells    share  west column spine
 =================================== ======================================== ======== ====== =========== =======
-synthesized, unchanged              synthesis                                6,379    17.9%  4,140       2,239
-scan flops, swap only               synthesis, floorplan swap                111      0.3%   53          58
-scan flops, resized after the swap  synthesis, floorplan swap                6,601    18.5%  3,659       2,942
-logic, resized                      synthesis                                2,674    7.5%   1,819       855
-clock gates                         synthesis (``ICG`` masters)              128      0.4%   80          48
-tie cells                           ``TIE`` masters                          125      0.4%   8           117
+synthesized, unchanged              synthesis                                6,364    16.4%  4,262       2,102
+scan flops, swap only               synthesis, floorplan swap                112      0.3%   52          60
+scan flops, resized after the swap  synthesis, floorplan swap                6,600    17.0%  3,616       2,984
+logic, resized                      synthesis                                2,586    6.7%   1,618       968
+clock gates                         synthesis (``ICG`` masters)              128      0.3%   80          48
+tie cells                           ``TIE`` masters                          125      0.3%   8           117
 clock trunk and roots               ``clk_trunk_*``, ``clk_tap_<n>``,        22       0.1%   2           20
                                     ``clk_west_root``, ``clk_spine_root_*``
-clock tree buffers                  ``clkbuf_*``                             1,002    2.8%   524         478
-clock delay cells                   ``clk_*_delay*``                         563      1.6%   404         159
-hold buffers                        ``hold<n>``                              4,672    13.1%  2,201       2,471
-port buffers                        ``port_buffer<n>``                       62       0.2%   62          0
-design repair                       ``load_slew``, ``max_length``, ``wire``  9,222    25.9%  1,608       7,614
-setup repair                        ``rebuffer``, ``split``, ``gain``,       4,018    11.3%  865         3,153
+clock tree buffers                  ``clkbuf_*``                             1,080    2.8%   548         532
+clock delay cells                   ``clk_*_delay*``                         542      1.4%   399         143
+hold buffers                        ``hold<n>``                              5,243    13.5%  2,446       2,797
+port buffers                        ``port_buffer<n>``                       66       0.2%   66          0
+design repair                       ``load_slew``, ``max_length``, ``wire``  11,860   30.5%  1,644       10,216
+setup repair                        ``rebuffer``, ``split``, ``gain``,       4,103    10.6%  996         3,107
                                     ``clone``, ``remap``
-scan lockups                        ``scan_lockup_*``                        12       0.0%   6           6
-all logic cells                                                              35,591   100%   15,431      20,160
+scan lockups                        ``scan_lockup_*``                        12       0.0%   5           7
+all logic cells                                                              38,843   100%   15,742      23,101
 =================================== ======================================== ======== ====== =========== =======
 
-The eight slices, 5,312 taps and 177,282 fill and decap cells are not
-counted. Repair remapped 2 of the 15,897 synthesized cells and kept the rest,
-so the top gained 19,696 added cells, and the four repair classes make 17,974
-of them. The spine column counts every cell east of the west column, since no cell
-lies in the channels between slices or in the edge margins.
+The eight slices, 5,228 taps and 174,071 fill and decap cells are not
+counted. Repair took 105 of the 15,897 synthesized cells out of the layout,
+so the top gained 23,051 added cells, and the four repair classes make 21,272
+of them. Against run 11 the top gained 3,252 cells, 2,638 of them in design
+repair and 571 hold buffers, most on the band routes between the spine and
+the slices (below). We have not separated how much of that comes from the
+slices' pins, which now spread over their stretch of the spine edge, and how
+much from the clock tree set again on global routes (run 12). The spine
+column counts every cell east of the west column, since no cell lies in the
+channels between slices or in the edge margins.
 
 The script also follows every repeater through its buffer tree, up to the
 cell or port that drives it and down to every pin that it reaches. A tree
@@ -673,11 +682,11 @@ on a reset route, and every other tree is internal to the top's logic.
 ================ ====== ====== ===== ====== ===== ========
 class            band   stream test  config reset internal
 ================ ====== ====== ===== ====== ===== ========
-hold buffers     1,298  473    1,309 666    0     926
-port buffers     0      32     0     0      0     30
-design repair    4,796  158    995   127    13    3,133
-setup repair     1,872  193    528   12     1     1,412
-logic, resized   308    40     65    44     6     2,211
+hold buffers     1,356  531    1,546 734    0     1,076
+port buffers     0      32     0     0      0     34
+design repair    6,571  188    1,447 154    6     3,494
+setup repair     1,903  185    541   18     6     1,450
+logic, resized   319    50     71    60     6     2,080
 ================ ====== ====== ===== ====== ===== ========
 
 Each tree is measured from its root to its farthest load (half perimeter).
@@ -686,27 +695,27 @@ One column pitch of the strip is 324 um (a slice and a channel).
 ================ ========= ========== =========== ==========
 class            < 50 um   50-200 um  200-400 um  > 400 um
 ================ ========= ========== =========== ==========
-trees            2,984     874        651         17
-hold buffers     3,742     803        127         0
-design repair    1,813     2,451      4,424       534
-setup repair     375       1,367      1,877       399
+trees            3,409     938        625         24
+hold buffers     4,172     910        161         0
+design repair    2,165     3,079      5,871       745
+setup repair     487       1,375      1,790       451
 ================ ========= ========== =========== ==========
 
 The floorplan sets these classes:
 
 * The slices, taps and fill follow from the rows and the tap distance.
-* The clock trunk follows from the strip's length at a 250 um repeater pitch.
+* The clock trunk follows from the strip's length at a 200 um repeater pitch.
 * The 1,400 um strip sets the repeaters on long trees. Trees over 200 um,
-  most of a column pitch, carry 4,958 design-repair and 2,276 setup-repair
-  buffers, and the band routes alone carry 7,966 repeaters.
-* The spine holds 7,614 of the 9,222 design-repair buffers and 3,153 of the
-  4,018 setup-repair buffers. Hold buffers split evenly between the spine and
-  the west column.
+  most of a column pitch, carry 6,616 design-repair and 2,241 setup-repair
+  buffers, and the band routes alone carry 9,830 repeaters.
+* The spine holds 10,216 of the 11,860 design-repair buffers and 3,107 of
+  the 4,103 setup-repair buffers. Hold buffers split about evenly between the
+  spine and the west column.
 * The west column holds two thirds of the unchanged synthesized logic, every
   port buffer and the roots of the trunk and of the west tree.
 
-Design repair is the largest class. Half of it (4,796) is on band routes,
-and 4,958 of its buffers sit in trees over 200 um. These are the nets from
+Design repair is the largest class. More than half of it (6,571) is on band
+routes, and 6,616 of its buffers sit in trees over 200 um. These are the nets from
 one spine stage to the next and on to the slices, which repair cuts into
 short pieces to hold the kit's slew limit. At placement, repair sizes those
 pieces for the kit's average signal wire (32.3 ohm/um in its settings),
@@ -747,14 +756,16 @@ slice and its views are unchanged and only the top is built again (run 10).
   timing, and every run of the testbench gives the same log as release 1.1's.
   The top's RTL is unchanged.
 
-The floorplan at 53% gives these outlines (run 08), which are to be held from
-now on:
+The floorplan at 53% gives these outlines. Release 1.2 took them from run
+08's (315.90 x 105.30 um and 1415.88 x 235.98 um) to run 12's, since the
+bank clock gates shrank the slice's cells and the floorplan sizes the core
+from them, and they are to be held from now on:
 
 ============ ========================== ===================== ============
 level        die                        core                  utilization
 ============ ========================== ===================== ============
-aec_slice    315.90 x 105.30 um (3:1)   313.74 x 103.14 um    52.7% routed
-aec_top      1415.88 x 235.98 um (6:1)  1411.56 x 231.66 um   83.1% routed
+aec_slice    311.04 x 103.68 um (3:1)   308.88 x 101.52 um    53.1% routed
+aec_top      1396.44 x 232.74 um (6:1)  1392.12 x 228.42 um   82.9% routed
 ============ ========================== ===================== ============
 
 The slice core is sized from the synthesized cell area plus the scan swap,

@@ -210,3 +210,23 @@ produce the figure.
      - 0
      - 5,355
      - ``11-release.rst``
+   * - 12
+     - aec_slice
+     - held banks behind clock gates; working build to GDS, whole sign-off: all checks pass but record (figures moved, as expected before the record)
+     - +43.4
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 6,673
+     - ``12-bank-gates.rst``
+   * - 12
+     - aec_top
+     - on the gated slice: six layouts (trunk repeater pitch, west lead on global routes, slice pins spread, repair buffers into the spine fences), sign-off without drc, mutants and gate-level runs
+     - +24.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 5,550
+     - ``12-bank-gates.rst``

@@ -1,4 +1,4 @@
-# Bazaruto-AEC, release 1.1
+# Bazaruto-AEC, release 1.2
 
 Bazaruto-AEC is the SoC's acoustic echo canceller. It takes subband samples
 of eight microphones and a stereo loudspeaker pair (32 complex bands, one frame
@@ -9,80 +9,84 @@ by dichotomous coordinate descent. It is built in ASAP7 at 800 MHz as a top
 level, `aec_top`, holding eight copies of one hardened partition, `aec_slice`,
 with nine SRAM macros each (72 in all).
 
-![routed top of release 1.1 (run 11)](runs/img/11-aec_top-routed.png)
+![routed top of release 1.2 (run 12)](runs/img/12-aec_top-routed.png)
 
-Release 1.1 is the design of commit `4938a62`, taken from a fresh clone
+Release 1.2 is the design of commit `32f25b1`, taken from a fresh clone
 with an empty `build/` through `make signoff`, a commit of the run's record
-(`runs/signoff.csv`, commit `8038c6f`), `make handoff` from that clean
-tree and a release run of the sign-off command at each level (run 11,
-`runs/11-release.rst`). The commits after it add only this README, the run
-records, `runs/signoff.csv`, the notes that carry the run's figures and an
-option of the layout picture script. Tag `v1.1` marks the last of them.
+(`runs/signoff.csv`, commit `f67ce80`), `make handoff` from that clean
+tree and a release run of the sign-off command at each level (run 12,
+`runs/12-release.rst`). The commits after it add only this README, the run
+records, `runs/signoff.csv` and the notes that carry the run's figures. Tag
+`v1.2` marks the last of them, and tag `v1.1` still marks release 1.1.
 
 | level | whole sign-off | release run |
 |---|---|---|
-| `aec_slice` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `aec_top` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `aec_slice` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `aec_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
-Both levels are signed off: each passes its whole sign-off and its release
-run, and `signoff/pending` is empty. The sign-off's own limits (DRC windows,
-the drop check's load model, the SRAM estimates) are listed in the
-integration notes, section Limits of the sign-off.
+Both levels are signed off: each passes its whole sign-off, the lock
+included, and its release run, and `signoff/pending` is empty. The sign-off's
+own limits (DRC windows, the drop check's load model, the SRAM estimates) are
+listed in the integration notes, section Limits of the sign-off.
 
-Since release 1.0 the top's power grid was sized from where its drop builds
-up (run 11, `runs/11-top-grid.rst`): M8 and M9 are now 2 um straps 1 um
-apart and M7 carries a strap pair every 2.16 um, so the sign-off drop check
-that failed at 4.50% reads 0.98% (VDD) and 1.18% (VSS) against 1.6%. The
-integration notes gained a power-up reset rule (review S15), the testbench
-builds and measures the derived worst frame latency, and the hand-off
-manifest records whether the tree was clean.
+Since release 1.1 every held register bank of the slice of 4 bits or more
+sits behind its own clock gate instead of a hold multiplexer (138 gates a
+slice, 7 before), because ASAP7 has no enable flop (specification, sections
+Bank clock gates and Size; run 12, `runs/12-bank-gates.rst`). The slice's
+synthesized cells fell by 12.6% and its logic power by 29% at BIST and 30%
+on the sustained workload. Every testbench run gives the same log as
+release 1.1's, and `make equiv-release-slice` proves the synthesized slice
+against release 1.1's RTL. The outlines shrank with the slice at 53%.
 
 ## Targets and results
 
-Every figure is from run 11 at commit `4938a62`, from the sign-off
+Every figure is from run 12 at commit `32f25b1`, from the sign-off
 reports unless a project check (`make checks`) or the testbench ("bench") is
-named.
+named. Release 1.1's figure (run 11) follows in parentheses where it moved.
 
 | target | limit | measured |
 |---|---|---|
-| core_clk setup at SS | slack >= 0 at 1.25 ns | slice +34.4 ps, top +18.6 ps |
-| hold at FF | slack >= 0 | slice +5.9 ps, top +8.1 ps |
-| flat timing across the hierarchy (check) | slack >= 0, every mode, SS and FF | setup +18.6 ps, hold +5.3 ps |
+| core_clk setup at SS | slack >= 0 at 1.25 ns | slice +43.4 ps (+34.4), top +24.1 ps (+18.6) |
+| hold at FF | slack >= 0 | slice +8.6 ps (+5.9), top +7.4 ps (+8.1) |
+| port skew at SS, core_clk | 62.5 ps | slice 29.4 ps, top 46.4 ps (59.8) |
+| flat timing across the hierarchy (check) | slack >= 0, every mode, SS and FF | setup +22.6 ps (SS), hold +7.4 ps (FF) (+18.6, +5.3) |
 | frame period, back-to-back input (bench) | 20,000 cycles | 16,168 |
 | frame latency, every frame of every bench run | 20,000 cycles | at most 19,984 (mic_lead run), the derived worst case |
-| size, slice | estimate 26,000 cells, locked ceiling 52,000 | 40,805 synthesized, 45,634 routed |
-| size, top | estimate 16,000 cells, locked ceiling 32,000 | 15,897 synthesized, 35,591 routed |
-| size, all levels | estimate 224,000 cells | 341,727 logic cells |
-| slice outline | 33,265 um2 | 315.90 x 105.30 um (33,264 um2), 52.7% routed |
-| die outline | 334,120 um2 | 1415.88 x 235.98 um (334,119 um2) |
-| SLVT share (check) | at most 25% | slice 4.54%, top 10.17% |
-| hold buffers (check) | under 10% of cell area | slice 1.99%, top 7.52% |
-| slice clock taps at the top (check) | within 20 ps at SS | 7.3 ps |
-| static drop, slice | 0.8% | 0.49% at BIST power |
-| static drop, top | 1.6% | 0.98% VDD, 1.18% VSS; 0.253% and 0.257% with slice current spread (check) |
-| static drop, both levels at 1.25 times power | 3% | 1.84% VDD, 2.09% VSS |
-| power, BIST workload, all macros active | none | slice 41.2 mW, top 334.1 mW (macros at their fixed figures) |
+| size, slice | estimate 26,000 cells, locked ceiling 52,000 | 35,643 synthesized (40,805), 41,138 routed (45,634) |
+| size, top | estimate 16,000 cells, locked ceiling 32,000 | 15,897 synthesized, 38,843 routed (35,591) |
+| size, all levels | estimate 224,000 cells | 300,991 logic cells (341,727) |
+| clock gates, slice | clock gating throughout | 138, of which 131 on held banks (7) |
+| slice outline | 33,265 um2 | 311.04 x 103.68 um (32,249 um2), 53.1% routed |
+| die outline | 334,120 um2 | 1396.44 x 232.74 um (325,007 um2) |
+| SLVT share (check) | at most 25% | slice 5.78% (4.54%), top 7.77% (10.17%) |
+| hold buffers (check) | under 10% of cell area | slice 3.45% (1.99%), top 8.03% (7.52%) |
+| slice clock taps at the top (check) | within 20 ps at SS | 5.9 ps (7.3) |
+| static drop, slice | 0.8% | 0.35% VDD, 0.40% VSS at BIST power (0.49%) |
+| static drop, top | 1.6% | 1.14% VDD, 0.95% VSS (0.98%, 1.18%); 0.275% and 0.356% with slice current spread (check) |
+| static drop, both levels at 1.25 times power | 3% | 1.86% VDD, 1.69% VSS (1.84%, 2.09%) |
+| power, BIST workload, all macros active | none | slice 40.24 mW (41.16), top 326.6 mW (334.1) |
+| power, sustained workload (`make power-workload`) | none | slice 40.99 mW (42.25), top 332.6 mW (342.8) |
 | scan chains (check) | 4 a level, within 5% of the mean | slice 2,099 to 2,100; top 18,469 to 18,479 through the slices |
 | memory BIST (check) | every macro passes | 72 of 72 on the routed netlists, playing `doc/aec_bist.svf` |
-| mutants, main bench alone | 85% of 30, 70% of 20 in control | slice 27 of 30, 20 of 20; top 27 of 30, 19 of 20; no port shows a survivor (project checks, section Mutants) |
+| mutants, main bench alone | 85% of 30, 70% of 20 in control | slice 26 of 30, 20 of 20; top 26 of 30, 19 of 20; 28 of 30 at both levels with the watch benches (project checks, section Mutants) |
 | DRC and LVS (sign-off) | no judged marker, no short or open | both levels pass |
 
 ## Status
 
 Closed:
 
-- specification, interface, review table (R1 to R11, S1 to S16), bit-exact
-  model and its checks
+- specification, interface, review table (R1 to R11, S1 to S16, G1 to G6),
+  bit-exact model and its checks
 - RTL of both levels, frozen at `710a997` with two later changes in the top
-  (IDCODE at Test-Logic-Reset, S8; a microphone frame starts only when every
-  slice has room, S14), both with their reason and a test that fails without
-  them
-- the top-level testbench (12 runs) with a per-frame latency check in every
-  run, the derived worst frame built and measured, and a faulty macro read
-  through the TAP; unit tests, four-state runs with the power-up reset rule
-  and coverage
-- the top's two synthesis warnings, each with the check that stands for it
-  (project checks, section Top synthesis warnings)
+  (S8, S14) and the slice's bank clock gates (release 1.2, G1 to G6), each
+  with its reason; the gates proved against release 1.1's slice RTL
+- the top-level testbench (12 runs, locked) with a per-frame latency check in
+  every run, the derived worst frame built and measured, and a faulty macro
+  read through the TAP; watch benches for mutant survivors; unit tests,
+  four-state runs with the power-up reset rule, and coverage
+- the held-register count, the clock gate checks (enable timing in every
+  mode, test enables, reset through every gate) and the power on the
+  sustained workload at both levels
 - constraints for the four modes at both levels
 - slice and top: SIGNOFF PASS in the whole sign-off and in the release run of each level
 - flat timing across the hierarchy, scan shift through every chain and
@@ -97,15 +101,16 @@ Open:
 - known weaknesses, listed in the design review and the run records: the
   worst frame latency leaves 16 cycles (0.08%); the fakeram macros have no
   layout, typical-only timing views and fixed power figures, so power, drop
-  and macro path timing are estimates; seven mutant survivors (slice 12, 16,
-  22, top 4, 10, 30 and 100 in control) change nothing at any port by the
-  reasoning and simulation in the project checks note, not by proof; the
-  sign-off DRC reads 682 of the top's 3,408 windows; with M7 half taken by
-  the grid the top's clock tree grew by about 100 ps at SS, which left 18.6 ps
-  of setup slack and 59.8 ps of the 62.5 ps port skew limit; the SPEF of each corner
-  is one extraction, since the kit has one set of rules; the power-up reset
-  rule is the integrator's to keep, since the RTL has no reset on the
-  configuration handshake's request synchronizer
+  and macro path timing are estimates; five mutant survivors (slice 16 and
+  28, top 11, 30 and 108 in control) change nothing at any gate, macro or
+  port by reasoning and simulation, not by proof; the testbench takes 67 to
+  81 s with 1,104 clock gates in its eight slices, over the sign-off's 40 s
+  guidance (review G6); the proof against release 1.1 holds for the
+  synthesized slice in one direction, with scan off; the sign-off DRC reads a
+  sample of the top's windows; the top grew to 38,843 routed cells, most of
+  them hold and repair buffers; the SPEF of each corner is one extraction,
+  since the kit has one set of rules; the power-up reset rule is the
+  integrator's to keep
 
 ## Building and testing
 
@@ -123,9 +128,9 @@ and the floorplan and scan check with its planted-fault run.
 builds both levels from a clean checkout to GDS, runs the whole sign-off of
 each level (writing its figures to `runs/signoff.csv`) and the project's own
 checks (`make checks`, described in the note Project checks). It took
-90 minutes in run 11.
+71 minutes in run 12.
 
-    make handoff HANDOFF_RUN=11
+    make handoff HANDOFF_RUN=12
 
 writes the hand-off set for chip integration to `build/handoff` from the
 final databases, with its manifest (integration notes, section Hand-off
