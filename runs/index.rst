@@ -222,7 +222,7 @@ produce the figure.
      - ``12-bank-gates.rst``
    * - 12
      - aec_top
-     - on the gated slice: six layouts (trunk repeater pitch, west lead on global routes, slice pins spread, repair buffers into the spine fences), sign-off without drc, mutants and gate-level runs
+     - on the gated slice: six layouts (trunk repeater pitch, west lead on global routes, slice pins spread, repair buffers into the spine fences), sign-off of the layout checks without drc, mutants and gate-level runs
      - +24.1
      - 0
      - +7.4 (FF)
@@ -230,3 +230,23 @@ produce the figure.
      - 0
      - 5,550
      - ``12-bank-gates.rst``
+   * - 12
+     - aec_slice
+     - clean checkout to GDS, whole sign-off: SIGNOFF PASS (lock included); release run
+     - +43.4
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 6,673
+     - ``12-release.rst``
+   * - 12
+     - aec_top
+     - clean checkout to GDS, whole sign-off: SIGNOFF PASS (lock included); release run
+     - +24.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 5,550
+     - ``12-release.rst``
