@@ -127,6 +127,12 @@ feed points        top   217 M9 straps a rail, 1,525 VDD and 1,575 VSS points   
 chain file, pins   both  doc/scan_chains.txt, doc/pin_order.csv match               pass
 ================== ===== ========================================================== ======
 
+``make -k checks-bad`` ran afterwards on the clone's build, and every bad
+input failed as expected (exit 0): the 20 targets of the list, the new
+``check-gates-bad``, ``check-gate-reset-bad`` and ``held-registers-bad``
+(three bad inputs) among them. ``equiv-release-slice-bad``, which is not in
+that list, failed as expected on run 12's synthesized slice during the work.
+
 Before and after
 ----------------
 
