@@ -524,13 +524,14 @@ bist     0        0          as in func, BIST engines running
 * Every aec_clock_gate ORs its domain's synchronized reset into the enable, so
   flops behind a closed gate still see their reset. Reset must be held for at
   least four core_clk edges.
-* At power-up rst_n and cfg_rst_n are asserted together with both clocks
-  running, and each is held for at least four edges of its own clock while the
-  other is also asserted before either is released. The request synchronizer
-  of the configuration handshake (core_clk side) has no reset, so a core
-  released before cfg_clk has reset the request flop can load an unknown
-  configuration into its shadow registers (review finding S15). Later resets
-  of one domain alone need no such order.
+* Release 1.2 (rtl/) needs a power-up rule: rst_n and cfg_rst_n are asserted
+  together with both clocks running, and each is held for at least four edges
+  of its own clock while the other is also asserted before either is
+  released. Its request synchronizer of the configuration handshake (core_clk
+  side) has no reset, so a core released before cfg_clk has reset the request
+  flop can load an unknown configuration into its shadow registers (review
+  finding S15). Release 1.3 drops the rule (section Register port reset
+  crossing below).
 * The synchronized core reset is staged along the spine, one registered copy a
   column, so column k enters and leaves reset k cycles after the west column,
   and a slice's logic one cycle after its column (the slice's pin register).
@@ -544,6 +545,70 @@ bist     0        0          as in func, BIST engines running
   test controller. The instruction register resets to IDCODE (IEEE 1149.1), so
   Shift-DR straight after reset reads 0x1AEC_0001. aec_bist_ctrl starts a run only on a 0 to 1 change of the
   synchronized START that it sees after its own reset.
+
+
+Register port reset crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes the top by an ECO (eco/rtl.patch on a copy of rtl/, laid
+into release 1.2's routed top). Each side of the configuration and clear
+handshakes is held in reset while either domain is in reset. The core_clk side
+takes the cfg domain's synchronized reset through a two-flop copy
+(u_cfg_reset_sync), and the cfg_clk side takes the core's through another
+(u_core_reset_sync). Both synchronized resets assert without a clock from the
+moment their pin falls, so the copies are known after two edges of their own
+clock, which every domain gets while its own reset holds. The copies assert
+and release synchronously, so a destination word is never half taken when the
+other domain's reset falls on its edge. The source side is not ready while it
+is held.
+
+* While the cfg domain is in reset, the core takes no configuration and no
+  clear. It keeps running on its shadow configuration. A core that has not
+  taken a copy since its own reset keeps mic_in_ready and ref_in_ready low
+  until the cfg domain leaves reset and the defaults arrive.
+* While the core is in reset, the register port works as usual and written
+  values are kept. The configuration is sent, and pending STATUS clears go
+  out, once the core has left reset. STATUS reads 0 until then, because the
+  pending clears mask it.
+* A reset of one domain alone does what release 1.2's did. After rst_n the
+  core takes a fresh copy of the registers before it opens the streams. After
+  cfg_rst_n the core takes the defaults at its next frame start, and STATUS
+  is cleared.
+* A register write in the first cfg_clk cycle after cfg_rst_n's release is
+  acknowledged and reaches the core with the next copy. A stream word in the
+  first core cycle after the SRAM clear is taken, because the first copy
+  arrives some 40 core cycles after the core's reset ends, long before the
+  256-cycle clear.
+* At power-up rst_n and cfg_rst_n must each be asserted, in any order and
+  with either clock stopped or running. Each must then stay asserted for four
+  edges of its own clock, as the clock gates need (above). No order between
+  the two domains remains. trst_n must be asserted at power-up, or tms held
+  high for five tck edges (IEEE 1149.1).
+
+The ECO adds four flip-flops (DFFHQNx1, not scanned) and the gates that join
+the copies into the handshakes' resets and the clear handshake's ready. In
+test_mode each side takes only its own domain's reset, so the copies drive
+nothing in shift or capture. They stay out of the scan chains, and the chains,
+the scan chain file and the tester's patterns are those of release 1.2. The
+copies' own stuck-at faults are not tested by scan. The copies have no reset
+of their own and act on the handshakes as data, so the ECO adds no
+asynchronous reset path and no recovery or removal check.
+
+The other crossings of the top at power-up need no change:
+
+* The BIST start and select synchronizers (core_clk) copy the TAP's
+  MBIST_CTRL update stage, which trst_n resets without a clock. The copies
+  settle during the core's own reset, the start needs a 0 to 1 change seen
+  after that reset, and the select is taken only after a start.
+* The status synchronizer (cfg_clk) copies the core's sticky STATUS bits,
+  which are unknown until the core has been clocked in reset. The register
+  file masks every bit with its pending clears from cfg_rst_n until the clear
+  has reached the core, which the ECO holds back until the core has left
+  reset, so a STATUS read never returns the copy's power-up value.
+* The TAP's busy and done synchronizers (tck) copy registers of aec_bist_ctrl.
+  They reach only the MBIST_STATUS capture. Read before the core has been
+  clocked in reset, it returns the copies' power-up values. No control of
+  the TAP or of the core depends on them.
 
 Size
 ----
