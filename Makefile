@@ -8,11 +8,11 @@ SIGNOFF_JOBS ?= 4
 include $(wildcard tools/*.mk)
 include $(wildcard mk/*.mk)
 
-.PHONY: help ci function early signoff signoff-slice signoff-top unit
+.PHONY: help ci function function-eco early signoff signoff-slice signoff-top signoff-top-eco unit
 
 help:
 	@echo "make ci        checks run on every landing (the README's test command)"
-	@echo "make signoff   both levels from a clean checkout to GDS, then the whole sign-off"
+	@echo "make signoff   both levels and the top's ECO from a clean checkout to GDS, then the whole sign-off"
 	@echo "make cases     regenerate the testbench cases from the reference model"
 
 # FUNCTION
@@ -21,6 +21,11 @@ function:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/$$level.function || exit 1; \
 	done
+
+# The ECO's top on the patched RTL (mk/eco.mk)
+function-eco: eco-rtl
+	signoff run signoff/aec_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out build/signoff/aec_top_eco.function
 
 # EARLY CONSTRAINT CHECKS
 early: place-slice synth-top
@@ -47,7 +52,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-signoff: signoff-slice signoff-top checks
+signoff: signoff-slice signoff-top signoff-top-eco checks checks-eco
 
 # A whole run writes its figures to runs/signoff.csv, which is committed with the run's record
 signoff-slice: final-slice
@@ -55,3 +60,7 @@ signoff-slice: final-slice
 
 signoff-top: final-top signoff-slice
 	signoff run signoff/aec_top.toml -j $(SIGNOFF_JOBS) --record
+
+# The ECO of release 1.3 on the frozen top's routed database
+signoff-top-eco: final-top-eco signoff-slice eco-rtl
+	signoff run signoff/aec_top_eco.toml -j $(SIGNOFF_JOBS) --record

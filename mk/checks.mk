@@ -3,6 +3,9 @@
 CHECKS_DIR := build/checks
 SLICE_STAGE ?= final
 TOP_STAGE ?= final
+# The ECO's top runs the same checks from its own folders (make checks-eco)
+TOP_BUILD ?= build/aec_top
+TOP_SIGNOFF ?= build/signoff/aec_top
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PYTHON ?= python3
@@ -11,7 +14,7 @@ KIT_MODELS := $(CHECKS_DIR)/models/asap7_cells.v
 SRAM_MODELS := $(addprefix tb/models/,aec_sram_fault.sv fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv fakeram7_256x32.sv)
 RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS)
 SLICE_NETLIST = build/aec_slice/$(SLICE_STAGE)/aec_slice.v
-TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
+TOP_NETLIST = $(TOP_BUILD)/$(TOP_STAGE)/aec_top.v
 
 .PHONY: checks checks-bad check-slvt check-slvt-bad check-holdbuf check-holdbuf-bad check-clocks check-clocks-bad \
   check-flat-timing check-flat-timing-bad flat-timing-preview check-scan-shift check-scan-shift-bad \
@@ -22,6 +25,12 @@ TOP_NETLIST = build/aec_top/$(TOP_STAGE)/aec_top.v
 
 checks: check-slvt check-holdbuf check-clocks check-gates check-gate-reset check-flat-timing check-scan-shift check-bist-svf check-bist-netlist check-xreset \
   check-shift-power check-bump-sources check-ir-top check-scan-chain-file check-pin-order
+
+# The ECO's top, with the slice again beside it
+.PHONY: checks-eco
+checks-eco:
+	$(MAKE) --no-print-directory checks TOP_BUILD=build/aec_top_eco TOP_SIGNOFF=build/signoff/aec_top_eco \
+	  CHECKS_DIR=build/checks/eco
 
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-gates-bad check-gate-reset-bad held-registers-bad check-flat-timing-bad check-scan-shift-bad \
   check-bist-svf-bad check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
@@ -45,7 +54,7 @@ endef
 # script's own closing line. Arguments: script, level, stage, environment,
 # log name.
 layout_check = ( log=$(CHECKS_DIR)/$(5).log; mkdir -p $$(dirname $$log); \
-  LEVEL=$(2) STAGE=$(3) $(4) $(call check_layout,scripts/$(1).tcl) > $$log 2>&1; status=$$?; \
+  LEVEL=$(2) STAGE=$(3) AEC_TOP_BUILD=$(TOP_BUILD) $(4) $(call check_layout,scripts/$(1).tcl) > $$log 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|NOTE) ' $$log | sed 's/^/  /'; \
   if grep -E $(CHECK_UNMATCHED) $$log | sed 's/^/  /' | grep .; then status=1; fi; \
   if [ $$status -eq 0 ] && grep -q '^$(1): $(2) at $(3) passed$$' $$log; then \
@@ -110,10 +119,11 @@ FLAT_DIR := $(CHECKS_DIR)/flat_timing
 
 # Arguments: mode, corner, environment, log name, verdict expected (pass or preview)
 flat_run = ( mkdir -p $(FLAT_DIR); log=$(FLAT_DIR)/$(4).log; reference=$(FLAT_DIR)/reference.$(4).txt; \
-  MODE=$(1) CORNER=$(2) STAGE=$(TOP_STAGE) PORT_REFERENCE_OUT=$$reference \
+  MODE=$(1) CORNER=$(2) STAGE=$(TOP_STAGE) AEC_TOP_BUILD=$(TOP_BUILD) PORT_REFERENCE_OUT=$$reference \
     $(call check_layout,scripts/port_reference.tcl) > $(FLAT_DIR)/reference.$(4).log 2>&1 \
     || { tail -3 $(FLAT_DIR)/reference.$(4).log; echo "check_flat_timing: $(1) at $(2) FAILED, no port reference"; exit 1; }; \
-  MODE=$(1) CORNER=$(2) STAGE=$(TOP_STAGE) PORT_REFERENCE=$$reference $(3) \
+  MODE=$(1) CORNER=$(2) STAGE=$(TOP_STAGE) AEC_TOP_BUILD=$(TOP_BUILD) PORT_REFERENCE=$$reference $(3) \
+    TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_BUILD)/$(TOP_STAGE)/aec_top.spef \
     $(call check_layout,scripts/check_flat_timing.tcl) > $$log 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL) ' $$log | sed 's/^/  /'; \
   if grep -E $(CHECK_UNMATCHED) $$log | sed 's/^/  /' | grep .; then status=1; fi; \
@@ -140,7 +150,7 @@ check-flat-timing:
 PREVIEW_STAGE ?= cts
 PREVIEW_NETLIST := $(FLAT_DIR)/aec_top.$(PREVIEW_STAGE).v
 
-$(PREVIEW_NETLIST): build/aec_top/$(PREVIEW_STAGE)/aec_top.def scripts/layout_netlist.tcl
+$(PREVIEW_NETLIST): $(TOP_BUILD)/$(PREVIEW_STAGE)/aec_top.def scripts/layout_netlist.tcl
 	@mkdir -p $(FLAT_DIR)
 	LEVEL=aec_top STAGE=$(PREVIEW_STAGE) NETLIST_OUT=$@ $(call check_layout,scripts/layout_netlist.tcl) \
 	  > $(FLAT_DIR)/preview_netlist.log 2>&1 || { tail -5 $(FLAT_DIR)/preview_netlist.log; exit 1; }
@@ -359,7 +369,7 @@ check-xreset-bad: $(KIT_MODELS)
 # SHIFT AGAINST BIST POWER
 POWER_DIR := $(CHECKS_DIR)/shift_power
 SLICE_POWER_REPORT ?= build/signoff/aec_slice/report.json
-TOP_POWER_REPORT ?= build/signoff/aec_top/report.json
+TOP_POWER_REPORT ?= $(TOP_SIGNOFF)/report.json
 
 shift_estimate = $(call layout_check,shift_power,$(1),$(2),POWER_DIR=$(POWER_DIR)/$(1),shift_power/$(1))
 
@@ -386,7 +396,7 @@ check-shift-power-bad:
 # The top's feed points for the drop check are generated from its routed M9
 # straps and committed; they must match the layout that sign-off reads.
 BUMP_SOURCES := signoff/aec_top.power.toml
-TOP_DEF = build/aec_top/$(TOP_STAGE)/aec_top.def
+TOP_DEF = $(TOP_BUILD)/$(TOP_STAGE)/aec_top.def
 
 bump-sources: $(TOP_DEF)
 	$(PYTHON) scripts/bump_sources.py --def $(TOP_DEF) --out $(BUMP_SOURCES)
@@ -409,7 +419,7 @@ check-bump-sources-bad:
 # power report.
 IR_TOP_DIR := $(CHECKS_DIR)/ir_top
 ir_top_run = ( mkdir -p $(IR_TOP_DIR); log=$(IR_TOP_DIR)/$(2).log; \
-  NET=$(1) OUT=$(IR_TOP_DIR) $(3) $(OPENROAD_BATCH) scripts/ir_top_spread.tcl > $$log 2>&1; status=$$?; \
+  NET=$(1) OUT=$(IR_TOP_DIR) TOP_DEF=$(TOP_DEF) TOP_POWER=$(TOP_SIGNOFF)/power/instances.tsv $(3) $(OPENROAD_BATCH) scripts/ir_top_spread.tcl > $$log 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|NOTE) ' $$log | sed 's/^/  /'; \
   if [ $$status -eq 0 ] && grep -q '^ir_top_spread: $(1) passed$$' $$log; then echo "ir_top_spread: $(1) passed"; \
   else echo "ir_top_spread: $(1) FAILED, log in $$log"; exit 1; fi )
@@ -471,7 +481,7 @@ size-top:
 # The routed database with its first hold buffer renamed as no step names a cell
 size-top-bad:
 	@mkdir -p $(SIZE_DIR)
-	@printf '%s\n' 'read_db build/aec_top/$(TOP_STAGE)/aec_top.odb' \
+	@printf '%s\n' 'read_db $(TOP_BUILD)/$(TOP_STAGE)/aec_top.odb' \
 	  'foreach inst [[ord::get_db_block] getInsts] {' \
 	  '  if {[regexp {^hold[0-9]+$$} [$$inst getName]]} { $$inst rename spare_[$$inst getName]; break }' \
 	  '}' 'write_db $(SIZE_DIR)/bad.odb' > $(SIZE_DIR)/bad.tcl

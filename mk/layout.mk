@@ -33,6 +33,13 @@ STREAM_TOP = klayout -zz -r flow/common/stream.py -rd def_file=build/aec_top/fin
   -rd top=aec_top -rd allow_empty='fakeram.*' -rd out_file=build/aec_top/final/aec_top.gds && \
   klayout -zz -r flow/common/unique_cells.py -rd gds_file=build/aec_top/final/aec_top.gds
 
+# The ECO's top, streamed alike
+STREAM_TOP_ECO = klayout -zz -r flow/common/stream.py -rd def_file=build/aec_top_eco/final/aec_top.def \
+  -rd lefs="$(SLICE_LEFS) $(ROOT)/build/aec_slice/views/aec_slice.lef" \
+  -rd gds_files="$(ASAP7_GDS) build/aec_slice/final/aec_slice.gds" -rd tech=$(ASAP7)/KLayout/asap7.lyt \
+  -rd top=aec_top -rd allow_empty='fakeram.*' -rd out_file=build/aec_top_eco/final/aec_top.gds && \
+  klayout -zz -r flow/common/unique_cells.py -rd gds_file=build/aec_top_eco/final/aec_top.gds
+
 # PICTURES
 
 picture-slice: place-slice

@@ -15,10 +15,11 @@ proc fail {message {item input}} {
 
 # INPUTS
 set platform $::env(FLOW_HOME)/platforms/asap7
-set top_power build/signoff/aec_top/power/instances.tsv
+set top_def [expr {[info exists ::env(TOP_DEF)] ? $::env(TOP_DEF) : "build/aec_top/final/aec_top.def"}]
+set top_power [expr {[info exists ::env(TOP_POWER)] ? $::env(TOP_POWER) : "build/signoff/aec_top/power/instances.tsv"}]
 set slice_record runs/signoff.csv
 set sources_file [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signoff/aec_top.power.toml"}]
-foreach file [list build/aec_top/final/aec_top.def build/aec_slice/views/aec_slice.lef $top_power $slice_record $sources_file] {
+foreach file [list $top_def build/aec_slice/views/aec_slice.lef $top_power $slice_record $sources_file] {
   if {![file exists $file]} {
     fail "$file is missing"
   }
@@ -47,7 +48,7 @@ foreach {supply use} {VDD POWER VSS GROUND} {
 puts $handle "END LIBRARY"
 close $handle
 read_lef $load_lef
-read_def build/aec_top/final/aec_top.def
+read_def $top_def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set net [$block findNet $net_name]
