@@ -33,7 +33,7 @@ define pnr_stage
 endef
 
 .PHONY: floorplan-slice place-slice abstract-slice cts-slice route-slice final-slice views-slice \
-  floorplan-top place-top cts-top route-top final-top
+  floorplan-top place-top cts-top route-top final-top patch-top-eco route-top-eco final-top-eco
 
 # SLICE
 SLICE_FLOORPLAN_INPUTS := build/aec_slice/synth/aec_slice.v $(wildcard constraints/aec_slice/*.sdc) \
@@ -125,3 +125,27 @@ TOP_FINAL = $(PNR) flow/aec_top/final.tcl && AEC_STAGE=final $(PNR_EXTRACT) flow
 
 final-top: route-top final-slice
 	$(call pnr_stage,build/aec_top/final,$(TOP_FINAL_INPUTS),$(TOP_FINAL))
+
+# ECO ON THE RELEASED TOP
+# The router's netlist update finds the gates that bring the routed top to the patched RTL
+# (tools/eco_patch.tcl). flow/aec_top_eco/apply.tcl makes them on the untouched routed database,
+# and the frozen top's final stage, extraction and reports run on the result.
+ECO_TOP := AEC_TOP_BUILD=build/aec_top_eco
+TOP_ECO_PATCH_INPUTS := build/aec_top_eco/synth/aec_top.v build/aec_top/final/inputs.sha256 tools/eco_patch.tcl \
+  $(FLOW_COMMON) flow/common/route.tcl flow/aec_top/setup.tcl
+TOP_ECO_ROUTE_INPUTS := build/aec_top_eco/patch/inputs.sha256 $(FLOW_COMMON) flow/common/eco.tcl flow/common/route.tcl \
+  flow/aec_top/setup.tcl flow/aec_top_eco/apply.tcl
+TOP_ECO_FINAL_INPUTS := build/aec_top_eco/route/inputs.sha256 build/aec_slice/final/inputs.sha256 $(FLOW_COMMON) \
+  flow/common/trunk.tcl flow/common/route.tcl flow/common/stream.py flow/common/unique_cells.py \
+  $(addprefix flow/aec_top/,setup.tcl final.tcl extract.tcl report.tcl)
+TOP_ECO_FINAL = $(ECO_TOP) $(PNR) flow/aec_top/final.tcl && $(ECO_TOP) AEC_STAGE=final $(PNR_EXTRACT) flow/aec_top/extract.tcl && \
+  $(ECO_TOP) $(PNR) flow/aec_top/report.tcl && $(STREAM_TOP_ECO)
+
+patch-top-eco: final-top synth-top-eco
+	$(call pnr_stage,build/aec_top_eco/patch,$(TOP_ECO_PATCH_INPUTS),$(PNR) tools/eco_patch.tcl)
+
+route-top-eco: patch-top-eco
+	$(call pnr_stage,build/aec_top_eco/route,$(TOP_ECO_ROUTE_INPUTS),$(ECO_TOP) $(PNR_ROUTE) flow/aec_top_eco/apply.tcl)
+
+final-top-eco: route-top-eco
+	$(call pnr_stage,build/aec_top_eco/final,$(TOP_ECO_FINAL_INPUTS),$(TOP_ECO_FINAL))
