@@ -10,8 +10,8 @@ gds = "build/aec_top_eco/final/aec_top.gds"
 [frozen]
 start = "build/aec_top/final/aec_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cfg_reset_sync.*", "u_core_reset_sync.*", "_25527_", "FILLER*"]
-reason = "the ECO adds two two-flop copies of the other domain's reset, which join the tree as new sinks on leaf nets of core_clk and cfg_clk; it removes the one gate whose loads all moved to the patch (the clear handshake's old ready term); the fill is taken out for the new cells and put back around them"
+except = ["u_cfg_reset_sync.*", "u_core_reset_sync.*", "_25527_"]
+reason = "the ECO adds two two-flop copies of the other domain's reset, which join the tree as new sinks on leaf nets of core_clk and cfg_clk, and removes the one gate whose loads all moved to the patch (the clear handshake's old ready term)"
 
 [[mode]]
 name = "func"

@@ -161,6 +161,33 @@ foreach inst $added {
   puts [format "eco: %s at %.3f %.3f" [$inst getName] [microns $x] [microns $y]]
 }
 estimate_parasitics -placement
+
+# HOLD ON THE NEW REGISTERS
+# The copies take the other domain's synchronized reset. Only shift mode
+# times that path, with all three clocks in phase, and the frozen flow never
+# saw it. A delay cell goes in front of a new register whose input holds by
+# less than the aim, which lies above the frozen top's worst hold at the fast
+# corner.
+set hold_aim [setting AEC_ECO_HOLD_AIM 10.0]
+set hold_cells {}
+foreach inst $added {
+  if {[$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/D]
+  while {[get_property $pin slack_min] < $hold_aim && [llength $hold_cells] < 4} {
+    set name eco_hold_[llength $hold_cells]
+    set delay [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net]
+    lappend hold_cells [$block findInst [get_full_name $delay]]
+    estimate_parasitics -placement
+  }
+}
+if {[llength $hold_cells]} {
+  lappend added {*}$hold_cells
+  legalize_around $places
+  estimate_parasitics -placement
+}
+puts "eco: [llength $hold_cells] delay cells on the inputs of new registers"
 report_timing_scenes $stage_dir/placed $scenes
 
 # ROUTE
