@@ -36,8 +36,8 @@ early: place-slice synth-top
 
 # CI
 # Every step runs even when an earlier one fails, so one landing shows all misses
-CI_STEPS := model-check unit function place-slice check-sdc-names check-sdc-names-bad equiv-place-slice early \
-  check-floorplan check-floorplan-bad
+CI_STEPS := model-check unit function function-eco powerup-eco powerup-release xcheck-eco place-slice check-sdc-names \
+  check-sdc-names-bad equiv-place-slice early check-floorplan check-floorplan-bad
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
