@@ -7,12 +7,14 @@ HANDOFF_WORK := build/handoff_work
 HANDOFF_BAD := tests/cases/handoff_bad
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture bist
+# Release 1.3's top is the ECO's (mk/eco.mk), laid into release 1.2's routed database
+HANDOFF_TOP_BUILD ?= build/aec_top_eco
 
 # A stage writes its sum only once it has passed
-HANDOFF_SOURCES := $(addsuffix /inputs.sha256,build/aec_slice/final build/aec_slice/views build/aec_top/final) \
+HANDOFF_SOURCES := $(addsuffix /inputs.sha256,build/aec_slice/final build/aec_slice/views $(HANDOFF_TOP_BUILD)/final) \
   build/aec_slice/final/aec_slice.v build/aec_slice/final/aec_slice.spef build/aec_slice/views/aec_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),build/aec_slice/views/aec_slice_$(corner).lib) \
-  $(addprefix build/aec_top/final/aec_top.,odb v spef gds)
+  $(addprefix $(HANDOFF_TOP_BUILD)/final/aec_top.,odb v spef gds)
 
 # Arguments: kind, file, log, settings
 handoff_check = $(4) flow/handoff/check.sh $(1) $(2) $(3)
@@ -37,8 +39,8 @@ handoff:
 	for corner in $(HANDOFF_CORNERS); do cp build/aec_slice/final/aec_slice.spef $(HANDOFF)/aec_slice/aec_slice_$$corner.spef; done
 
 # TOP
-	cp build/aec_top/final/aec_top.gds build/aec_top/final/aec_top.v $(HANDOFF)/aec_top/
-	for corner in $(HANDOFF_CORNERS); do cp build/aec_top/final/aec_top.spef $(HANDOFF)/aec_top/aec_top_$$corner.spef; done
+	cp $(HANDOFF_TOP_BUILD)/final/aec_top.gds $(HANDOFF_TOP_BUILD)/final/aec_top.v $(HANDOFF)/aec_top/
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_TOP_BUILD)/final/aec_top.spef $(HANDOFF)/aec_top/aec_top_$$corner.spef; done
 	$(call handoff_pnr,$(HANDOFF_WORK)/top_views.log,$(HANDOFF_TOP_VIEWS))
 	$(call handoff_pnr,$(HANDOFF_WORK)/top_sdc.log,$(HANDOFF_TOP_SDC))
 
@@ -47,7 +49,7 @@ handoff:
 	@python3 flow/handoff/manifest.py --dir $(HANDOFF) --run "$(HANDOFF_RUN)" --notes flow/handoff/notes.tsv \
 	  --stage "aec_slice final=build/aec_slice/final/inputs.sha256" \
 	  --stage "aec_slice views=build/aec_slice/views/inputs.sha256" \
-	  --stage "aec_top final=build/aec_top/final/inputs.sha256" \
+	  --stage "aec_top final=$(HANDOFF_TOP_BUILD)/final/inputs.sha256" \
 	  --empty-cells "$$(sed -n 's/^empty cells: //p' $(HANDOFF_WORK)/check/aec_top.gds.log)"
 
 # Every file of the set is read back, and each check runs even when an
