@@ -5,9 +5,9 @@ HANDOFF_PNR := laypnr -exit -no_splash -threads $(HANDOFF_THREADS)
 
 # The top's timing models come from a session a corner, like the slice's
 # views, and its constraints from a session a mode. Arguments: corner or mode.
-handoff_top_view = AEC_HANDOFF_DIR=$(HANDOFF) AEC_HANDOFF_WORK=$(HANDOFF_WORK) AEC_CORNER=$(1) \
+handoff_top_view = AEC_TOP_BUILD=$(HANDOFF_TOP_BUILD) AEC_HANDOFF_DIR=$(HANDOFF) AEC_HANDOFF_WORK=$(HANDOFF_WORK) AEC_CORNER=$(1) \
   $(HANDOFF_PNR) flow/handoff/top_view.tcl
-handoff_top_sdc = AEC_HANDOFF_DIR=$(HANDOFF) AEC_MODE=$(1) $(HANDOFF_PNR) flow/handoff/top_sdc.tcl
+handoff_top_sdc = AEC_TOP_BUILD=$(HANDOFF_TOP_BUILD) AEC_HANDOFF_DIR=$(HANDOFF) AEC_MODE=$(1) $(HANDOFF_PNR) flow/handoff/top_sdc.tcl
 
 # A constraint that matches nothing is only a warning to the router, so the
 # log is searched for one. Arguments: log, commands.
