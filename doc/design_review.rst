@@ -298,16 +298,19 @@ Second set of cases
        in four-state power-up runs with cfg_clk's first rise delayed to 6 ns
        and 8 ns (unknown load select at 9.375 and 10.625 ns).
      - medium
-     - Power-up reset rule: rst_n and cfg_rst_n are asserted together with
-       both clocks running, and each is held for four edges of its own clock
-       while the other is asserted before either is released (interface,
-       Resets). Later resets of one domain alone are safe. The RTL is
-       unchanged after the freeze.
-     - ``make xcheck``: a check bound into aec_core_regs fails any unknown
-       load select after the core reset, in R5 (which keeps the rule) and
-       R8: both pass. ``make xcheck-reset-rule-bad`` releases rst_n after
-       four core edges and starts cfg_clk only then, and must fail on the
-       check: it fails five times, at core cycles 7 to 11.
+     - Release 1.2: power-up reset rule, rst_n and cfg_rst_n asserted
+       together with both clocks running, each held for four edges of its
+       own clock while the other is asserted before either is released
+       (interface, Resets). Release 1.3 closes it by an ECO: each side of
+       both register handshakes is held in reset while either domain is
+       (specification, Register port reset crossing), and the rule is
+       dropped.
+     - Release 1.2: ``make xcheck`` (R5 keeps the rule, R8) passes, and
+       ``make xcheck-reset-rule-bad`` breaks the rule and fails five times,
+       at core cycles 7 to 11. Release 1.3: ``make powerup-release`` runs 17
+       power-up runs on release 1.2's RTL, and the six fault runs fail on a
+       power-up check (with r5_early); ``make powerup-eco`` passes all 17 on
+       the patched RTL, and ``make xcheck-eco`` passes R5, R8 and r5_early.
    * - S16
      - The top's power grid used 1.6 um straps at a 21.6 um (M8) and 25 um
        (M9) pitch and M7 pairs every 10.8 um, although M8 and M9 carry no
@@ -388,10 +391,14 @@ below through the plan and the released RTL. G6 was found by the testbench.
        slice's port registers behind bank gates (res_data, bist_fail) could
        break the port skew limit of 62.5 ps.
      - medium
-     - None needed in the design: the tree builder balances gated branches.
-       The port registers stay behind their gates.
+     - Open. The port registers stay behind their gates, and port skew is
+       met, but the tree builder does not balance the gated branches: the
+       slice's register skew at SS rose from 20.0 ps (run 11) to 83.5 ps
+       (run 12), and hold buffers from 1,678 to 2,779. This is the cause to
+       take up in later clock-tree work on the slice.
      - Sign-off clocks and slack of the slice (run 12): port skew 29.4 ps
-       at SS, clock latency 282.9 to 359.3 ps, setup +43.4 ps, hold +8.6 ps.
+       at SS, clock latency 282.9 to 359.3 ps, register skew 83.5 ps,
+       setup +43.4 ps, hold +8.6 ps.
    * - G5
      - A gate enable stuck at 1 on a bank that takes SRAM read data reloads
        the same word while the macro holds its output, so the testbench may

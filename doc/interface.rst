@@ -171,15 +171,23 @@ scan_out    out   4      chain outputs
 Resets
 ------
 
-At power-up, rst_n and cfg_rst_n must both be asserted with core_clk and
-cfg_clk running. Each must stay asserted for at least four rising edges of its
-own clock while the other is also asserted, and only then may either be
-released. After that they can be released in any order, and later resets of
-one domain alone are allowed. The rule is needed because the request
-synchronizer of the configuration handshake, in the core domain, has no
-reset. A core that leaves reset before cfg_clk has reset the register file's
-request flop can load an unknown or random configuration and run its first
-frame on it.
+At power-up, release 1.3 asks only that rst_n and cfg_rst_n are each
+asserted, in any order and with either clock stopped or running, and that
+each stays asserted for at least four rising edges of its own clock. No order
+between the two domains remains. Each side of the register port's crossings
+is held in reset while either domain is in reset, so a core that leaves reset
+first waits with its stream inputs closed until the cfg domain has left reset
+and sent its registers. trst_n must be asserted at power-up, or tms held high
+for five rising edges of tck. MBIST_STATUS is valid once the core has been
+reset with core_clk running; read before that, it returns unknown bits.
+
+Release 1.2 needs a stricter rule, because the request synchronizer of its
+configuration handshake, in the core domain, has no reset. Both resets must
+be asserted with core_clk and cfg_clk running, and each must stay asserted for
+at least four rising edges of its own clock while the other is also asserted
+before either is released. A core of release 1.2 that leaves reset before
+cfg_clk has reset the register file's request flop can load an unknown or
+random configuration and run its first frame on it.
 
 Each reset acts on its own domain only.
 
@@ -197,6 +205,9 @@ Each reset acts on its own domain only.
   and read 0 after rst_n.
 * cfg_rst_n: the registers return to their defaults and STATUS reads 0. The
   core takes the defaults at its next frame start. Streams are not affected.
+  While cfg_rst_n holds, the core takes no register values and keeps those it
+  has. A core that has taken none since its own reset keeps mic_in_ready and
+  ref_in_ready low until cfg_rst_n is released (release 1.3).
 * trst_n: the TAP returns to Test-Logic-Reset with IDCODE. A BIST run in
   progress completes, and its results stay readable in MBIST_STATUS.
 

@@ -577,8 +577,10 @@ is held.
 * A register write in the first cfg_clk cycle after cfg_rst_n's release is
   acknowledged and reaches the core with the next copy. A stream word in the
   first core cycle after the SRAM clear is taken, because the first copy
-  arrives some 40 core cycles after the core's reset ends, long before the
-  256-cycle clear.
+  arrives long before the 256-cycle clear ends. The cfg side leaves its hold
+  three cfg_clk edges at most after the core's reset ends, toggles the
+  request on the next edge, and the core sees the toggle three core_clk edges
+  later, about 45 ns or 36 core cycles in all.
 * At power-up rst_n and cfg_rst_n must each be asserted, in any order and
   with either clock stopped or running. Each must then stay asserted for four
   edges of its own clock, as the clock gates need (above). No order between
