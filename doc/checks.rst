@@ -262,6 +262,72 @@ it never sees reset.
 Data outputs and the top are not checked. The TAP with ``tck`` stopped is a
 case of the four-state runs on the RTL.
 
+Register port power-up
+----------------------
+
+Release 1.3 changes the register port's reset crossing by an ECO
+(specification, section Register port reset crossing). The bench
+``eco/tb/aec_powerup_tb.sv`` runs the top from power-up with all three reset
+pins low, and each run releases them in its own order with clocks that start
+early, late or not at all. Two checkers are bound into the design. The one
+in aec_core_regs fails a run when the configuration load select is unknown
+while the core is out of reset, or when the core loads or holds a
+configuration that the register file never held (the bench keeps the list,
+the defaults first and then one entry for each write). The one in
+aec_handshake fails a source ready or a destination request that is unknown
+out of reset. The outputs (stream valids and readies, reg_ack, reg_rdata when
+acknowledged, tdo) must be known from each reset's release, and no BIST run
+may start. Every run then reads STATUS and MU, writes a new configuration and
+checks that frame 1 loads it.
+
+============================ ===================================================== ========= =======
+run                          case                                                  1.2       1.3
+============================ ===================================================== ========= =======
+core_first_cfg_late          rst_n released after 4 core edges, cfg_clk first      fails     passes
+                             rises 6 core cycles later
+core_first_cfg_later         the same with cfg_clk 5 periods late                  fails     passes
+overlap_core_first           both clocks from 0, rst_n released before cfg_clk's   fails     passes
+                             first edge
+cfg_first_core_late          core_clk stopped while the cfg domain leaves reset    fails     passes
+                             and takes writes
+tap_read_core_late           the same with a MBIST_STATUS read before core_clk     fails     passes
+ts_request1                  two-state, request flop at 1, core first              fails     passes
+ts_request0                  two-state, request flop at 0                          passes    passes
+ts_cfg_first_ack1, _ack0     two-state, cfg first, acknowledges at 1 and at 0      passes    passes
+overlap_core_first_one       rst_n released just after cfg_clk's first edge        passes    passes
+overlap_cfg_first            cfg_rst_n released after one edge of each clock       passes    passes
+trst_first/last_tck, _idle   trst_n before or after the others, tck running or     passes    passes
+                             stopped
+first_cycle_write            a write in the first cfg_clk cycle after cfg_rst_n,   passes    passes
+(and _core_first)            core released later or first
+============================ ===================================================== ========= =======
+
+``make powerup-release`` passes only when the six runs marked ``fails`` and
+``make xcheck-reset-rule-bad`` fail on release 1.2's RTL, each first on a
+power-up check, and the others pass. ``make powerup-eco`` passes only when all
+17 pass on the patched RTL. ``make xcheck-eco`` runs R5, R8 and r5_early of
+the four-state reset bench on the patched RTL, and all three pass, so the old
+rule is no longer needed. A run of the fault list that passes on release 1.2
+makes ``make powerup-release`` fail, which was seen once with ts_request0
+moved into the list.
+
+In four states the simulator takes an ``if`` on an unknown condition as
+false, so in cfg_first_core_late release 1.2 keeps its request at 0 and later
+loads correct values. The fault shows there only through the handshake
+checker. The two-state runs with the acknowledge at 0 and at 1 loaded no wrong
+configuration on release 1.2. A MBIST_STATUS read before core_clk has run in
+reset returns 81 unknown bits on both releases (interface, Resets), and
+tap_read_core_late lets that one read through.
+
+ECO checks
+----------
+
+``make checks-eco`` runs every check of this document on the ECO's top
+(``build/aec_top_eco``, with the ECO's sign-off folder for the power
+figures), with the slice again beside it. The scan shift simulation traces the
+chains of the ECO's netlist and holds them to ``doc/scan_chains.txt``, and the
+memory BIST simulation plays ``doc/aec_bist.svf`` into it.
+
 Top synthesis warnings
 ----------------------
 
@@ -284,8 +350,12 @@ log of the current build was read, not rerun).
   can be unknown where the RTL has a value, because the load select of the
   core's shadow configuration comes from the acknowledge of the
   configuration handshake, which copies a synchronizer without reset. This
-  is the power-up window of review finding S15, closed by the power-up reset
-  rule (interface, section Resets). The four-state bench binds a check into
+  is the power-up window of review finding S15, closed in release 1.2 by the
+  power-up reset rule (interface, section Resets) and in release 1.3 by the
+  ECO (section Register port power-up above). The ECO's synthesis gives
+  the same warning, because it judges the netlist before any reset, when
+  the acknowledge is still unknown. The ECO holds the acknowledge in reset
+  until both domains have left theirs, which the power-up runs check. The four-state bench binds a check into
   aec_core_regs that fails the run when the load select (frame start, or
   configuration valid while the core is not yet running) is unknown with
   the core out of reset. R5 keeps the rule and R8 releases cfg_rst_n first,
