@@ -428,3 +428,78 @@ below through the plan and the released RTL. G6 was found by the testbench.
      - None in the design: the gate model is the kit's, and the bench is
        locked. The sign-off's time grows with it (run record).
      - Sign-off bench check (run 12): all runs pass, 67 to 81 s in all.
+
+Register port reset crossing
+----------------------------
+
+The change of section Register port reset crossing (release 1.3, the ECO)
+was given, with the requirements, to a reviewer who had no part in it, and
+who worked the cases below through the patch, the specification, the
+constraints and the ECO's patch list. E4 was found by the ECO's own timing
+report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The core is reset and released with both clocks running while
+       cfg_rst_n has not yet been asserted. The cfg reset synchronizer,
+       which powered up released, lets the cfg side run, so the core takes
+       the register file's power-up contents and opens its streams on them
+       (MU 0, which no write can leave there, in a two-state run). The
+       specification's first text, "in any order", allowed this. The same
+       holds the other way round for a STATUS read before rst_n is first
+       asserted.
+     - medium
+     - No logic can tell a synchronizer that powered up released from one
+       that was reset. The rule that is left: at power-up each reset must
+       be asserted before the other is released (interface, Resets), as a
+       power-on reset that drives both pins gives.
+     - ``make powerup-rule``: core_then_cfg (four states) and
+       ts_core_then_cfg (two states) must fail on the patched RTL, and
+       overlap and ts_overlap pass. Seen so in run 13.
+   * - E2
+     - A core reset of the minimum four core_clk edges (5 ns) that falls
+       between two cfg_clk edges is never seen by the cfg side's copy, so the
+       source is not held and the core takes again the word that the source
+       holds, one core cycle after the reset, as in release 1.2. The
+       specification said that each side is held while either domain is in
+       reset.
+     - low
+     - None in the design: the word taken is a whole one that the register
+       file held, a clear taken again clears a STATUS that the reset has
+       already cleared, and the streams open only after the 256-cycle SRAM
+       clear. The specification now gives the limit.
+     - ``make powerup-rule``: short_core_reset must fail on its check that
+       the source was held, and long_core_reset (40 edges) passes with the
+       first copy 24 core cycles after the reset.
+   * - E3
+     - cfg_rst_n falls within the setup window of the cfg_clk edge that
+       takes a register write into the source's word. The word can be
+       taken in part, the request can toggle, and the core's copy of the
+       cfg reset can arrive after the toggle, so the core takes a
+       part-written configuration and uses it at frame starts until the
+       defaults arrive after the reset. Release 1.2 has the same window.
+       Worked by hand, not simulated.
+     - low
+     - None in the design: the case needs a write cut by its own reset, and
+       the defaults replace the word when the reset ends. The interface asks
+       that cfg_rst_n not fall during a write, and the specification no
+       longer says that a word is never half taken.
+     - Not covered by a run. A register of the source's reset in cfg_clk
+       would close it in a later change.
+   * - E4
+     - The copy of the cfg reset in core_clk takes u_cfg_reset's output, a
+       path that only shift mode times, with all three clocks in phase. The
+       frozen flow never repaired it, and it held by 5.6 ps at the fast
+       corner, under the frozen top's worst of 7.4 ps.
+     - low
+     - The ECO puts a delay cell in front of a new register whose input
+       holds by less than 10 ps (one BUFx2).
+     - ECO layout report and the ECO's sign-off (run 13).

@@ -171,11 +171,12 @@ scan_out    out   4      chain outputs
 Resets
 ------
 
-At power-up, release 1.3 asks only that rst_n and cfg_rst_n are each
-asserted, in any order and with either clock stopped or running, and that
-each stays asserted for at least four rising edges of its own clock. No order
-between the two domains remains. Each side of the register port's crossings
-is held in reset while either domain is in reset, so a core that leaves reset
+At power-up, release 1.3 asks only that rst_n and cfg_rst_n overlap: each
+must be asserted before the other is released, as a power-on reset that
+drives both pins gives. They can then be released in any order, with either
+clock stopped or running, and each must stay asserted for at least four
+rising edges of its own clock. Each side of the register port's crossings is
+held in reset while either domain is in reset, so a core that leaves reset
 first waits with its stream inputs closed until the cfg domain has left reset
 and sent its registers. trst_n must be asserted at power-up, or tms held high
 for five rising edges of tck. MBIST_STATUS is valid once the core has been
@@ -207,7 +208,10 @@ Each reset acts on its own domain only.
   core takes the defaults at its next frame start. Streams are not affected.
   While cfg_rst_n holds, the core takes no register values and keeps those it
   has. A core that has taken none since its own reset keeps mic_in_ready and
-  ref_in_ready low until cfg_rst_n is released (release 1.3).
+  ref_in_ready low until cfg_rst_n is released (release 1.3). cfg_rst_n must
+  not fall while a register write is in progress: a write cut by the reset
+  can reach the core part-written, and frames that start before the reset
+  ends use it.
 * trst_n: the TAP returns to Test-Logic-Reset with IDCODE. A BIST run in
   progress completes, and its results stay readable in MBIST_STATUS.
 

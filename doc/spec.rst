@@ -558,9 +558,14 @@ takes the cfg domain's synchronized reset through a two-flop copy
 (u_core_reset_sync). Both synchronized resets assert without a clock from the
 moment their pin falls, so the copies are known after two edges of their own
 clock, which every domain gets while its own reset holds. The copies assert
-and release synchronously, so a destination word is never half taken when the
-other domain's reset falls on its edge. The source side is not ready while it
-is held.
+and release synchronously to their own clock. The source side is not ready
+while it is held. The cfg side sees a core reset only if it spans two cfg_clk
+edges. A shorter one can pass it unseen, and the core then takes again the
+whole word that the source holds, as release 1.2 did (review E2). The source
+side still takes its own cfg reset as it asserts, as in release 1.2, so a
+cfg_rst_n that falls within the setup window of a register write's edge can
+leave a part-written word in the source. The core may take it and use it at
+frame starts until the defaults arrive after the reset (review E3).
 
 * While the cfg domain is in reset, the core takes no configuration and no
   clear. It keeps running on its shadow configuration. A core that has not
@@ -581,11 +586,15 @@ is held.
   three cfg_clk edges at most after the core's reset ends, toggles the
   request on the next edge, and the core sees the toggle three core_clk edges
   later, about 45 ns or 36 core cycles in all.
-* At power-up rst_n and cfg_rst_n must each be asserted, in any order and
-  with either clock stopped or running. Each must then stay asserted for four
-  edges of its own clock, as the clock gates need (above). No order between
-  the two domains remains. trst_n must be asserted at power-up, or tms held
-  high for five tck edges (IEEE 1149.1).
+* At power-up rst_n and cfg_rst_n must overlap: each must be asserted before
+  the other is released, as a power-on reset that drives both pins gives.
+  They can then be released in any order, with either clock stopped or
+  running, and each must stay asserted for four edges of its own clock, as
+  the clock gates need (above). A core released before cfg_rst_n is first
+  asserted can take a configuration that nobody wrote, because nothing can
+  tell a cfg reset synchronizer that powered up released from one that was
+  reset (review E1). trst_n must be asserted at power-up, or tms held high
+  for five tck edges (IEEE 1149.1).
 
 The ECO adds four flip-flops (DFFHQNx1, not scanned) and the gates that join
 the copies into the handshakes' resets and the clear handshake's ready. In

@@ -129,6 +129,15 @@ module review_reset_order_tb;
     end
   end
 
+  // The RTL's assertions wait until rst_n has been low for four core edges, as in the four-state reset bench,
+  // because a random two-state start can fire one before the staged reset arrives
+  initial begin : assertions_after_reset
+    $assertoff(0, dut);
+    wait (rst_n === 1'b0);
+    repeat (4) @(posedge core_clk);
+    $asserton(0, dut);
+  end
+
   // RUNS
   initial begin
     if (two_state_run) begin
