@@ -20,7 +20,7 @@ POWERUP_ECO_SOURCES = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(BENCH_SOURCES))
 
 POWERUP_RUN := tools/powerup_run.sh
 
-.PHONY: powerup-eco powerup-release xcheck-eco
+.PHONY: powerup-eco powerup-release xcheck-eco powerup-rule
 
 # $(1) expectation, $(2) file list, $(3) top, $(4) log folder, $(5) runs
 define powerup_runs
@@ -69,3 +69,19 @@ xcheck-eco: eco-rtl
 	@$(call powerup_runs,pass,$(POWERUP_DIR)/xcheck.f,aec_x_tb,$(POWERUP_DIR)/xcheck,r5 r8 r5_early) \
 	  | tee $(POWERUP_DIR)/xcheck/summary.txt; \
 	$(call powerup_verdict,$(POWERUP_DIR)/xcheck/summary.txt,3)
+
+# The limits of the patched RTL that its review found, on the review bench. The resets must overlap at
+# power-up: a core released before cfg_rst_n is first asserted loads a configuration that nobody wrote
+# (core_then_cfg, ts_core_then_cfg). A core reset shorter than a cfg_clk period can pass the source side
+# unseen (short_core_reset). These three must fail, and the overlapping and long cases pass.
+POWERUP_RULE_BENCH := eco/tb/review_reset_order_tb.sv
+POWERUP_RULE_LIMITS := core_then_cfg ts_core_then_cfg short_core_reset
+POWERUP_RULE_CLEAN := overlap ts_overlap long_core_reset
+
+powerup-rule: eco-rtl
+	@mkdir -p $(POWERUP_DIR)/rule
+	@printf '%s\n' $(POWERUP_ECO_SOURCES) $(POWERUP_RULE_BENCH) > $(POWERUP_DIR)/rule.f
+	@{ $(call powerup_runs,fault,$(POWERUP_DIR)/rule.f,review_reset_order_tb,$(POWERUP_DIR)/rule,$(POWERUP_RULE_LIMITS)); \
+	  $(call powerup_runs,pass,$(POWERUP_DIR)/rule.f,review_reset_order_tb,$(POWERUP_DIR)/rule,$(POWERUP_RULE_CLEAN)); \
+	  } | tee $(POWERUP_DIR)/rule/summary.txt; \
+	$(call powerup_verdict,$(POWERUP_DIR)/rule/summary.txt,$(words $(POWERUP_RULE_LIMITS) $(POWERUP_RULE_CLEAN)))

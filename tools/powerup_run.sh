@@ -6,7 +6,7 @@ run=$4
 log=$5
 seed=$6
 
-fault_checks="new request unknown|source ready unknown|load select unknown|register file never held"
+fault_checks="new request unknown|source ready unknown|load select unknown|register file never held|before cfg_rst_n was ever asserted|sources were never held"
 
 # The ts_ runs start the top's flops at random, from the seed
 options=()
@@ -20,7 +20,7 @@ timeout 300 poppy sim -f "$list" --top "$top" --seed "$seed" --timescale 1ns/1ps
 status=$?
 seconds=$(echo "$start $(date +%s.%N)" | awk '{ printf "%.1f", $2 - $1 }')
 
-verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+verdict=$(grep -oE 'BENCH (PASS|FAIL).*' "$log" | tail -1)
 first_error=$(grep -m 1 '^ERROR' "$log" | sed 's/^ERROR: [^ ]* //')
 
 if [ "$expect" = pass ]; then
