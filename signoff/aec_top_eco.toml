@@ -9,9 +9,11 @@ gds = "build/aec_top_eco/final/aec_top.gds"
 # The ECO starts from release 1.2's routed top, as make rebuilds it from the frozen scripts
 [frozen]
 start = "build/aec_top/final/aec_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cfg_reset_sync.*", "u_core_reset_sync.*", "_25527_"]
-reason = "the ECO adds two two-flop copies of the other domain's reset, which join the tree as new sinks on leaf nets of core_clk and cfg_clk, and removes the one gate whose loads all moved to the patch (the clear handshake's old ready term)"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+except = ["u_cfg_reset_sync.*", "u_core_reset_sync.*", "eco*", "_25527_",
+  "_22441_", "_22442_", "_22583_", "_25515_", "_25516_", "_25528_", "_25529_", "_25549_", "_25550_",
+  "_25551_", "_25552_", "_25553_", "_25554_", "_25572_", "_25574_", "_25750_", "_25811_", "_25813_"]
+reason = "the ECO adds two two-flop copies of the other domain's reset, which join the tree as new sinks on leaf nets of core_clk and cfg_clk, the gates of the patch list (eco*) and a delay cell on the cfg reset copy's input; it removes the one gate whose loads all moved to the patch (the clear handshake's old ready term); the eighteen gates named here are the start cells whose inputs move to the patch's nets (build/aec_top_eco/patch/patch.tsv, connect lines on start cells). Every other cell and connection is release 1.2's"
 
 [[mode]]
 name = "func"
