@@ -8,7 +8,7 @@ PIN_ORDER_DIR := build/checks/pin_order
 PIN_ORDER_BAD := tests/cases/pin_order_bad
 
 .PHONY: pictures picture-slice picture-slice-routed picture-top picture-top-routed check-floorplan \
-  check-floorplan-top check-floorplan-bad check-floorplan-top-bad pin-order check-pin-order check-pin-order-bad
+  check-floorplan-top check-floorplan-bad picture-top-eco check-floorplan-top-bad pin-order check-pin-order check-pin-order-bad
 
 # GDS
 # KLayout streams the final DEF with the kit's cell layouts, keeping every
@@ -57,6 +57,11 @@ picture-top: place-top
 picture-top-routed: final-top
 	QT_QPA_PLATFORM=offscreen LEVEL=aec_top DEF=build/aec_top/final/aec_top.def \
 	  PNG=build/aec_top/final/aec_top.png $(OPENROAD_BATCH) flow/common/picture.tcl > build/aec_top/final/picture.log 2>&1
+
+# The ECO's top
+picture-top-eco: final-top-eco
+	QT_QPA_PLATFORM=offscreen LEVEL=aec_top DEF=build/aec_top_eco/final/aec_top.def \
+	  PNG=build/aec_top_eco/final/aec_top.png $(OPENROAD_BATCH) flow/common/picture.tcl > build/aec_top_eco/final/picture.log 2>&1
 
 pictures: picture-slice picture-top
 
