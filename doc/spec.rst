@@ -585,7 +585,8 @@ frame starts until the defaults arrive after the reset (review E3).
   arrives long before the 256-cycle clear ends. The cfg side leaves its hold
   three cfg_clk edges at most after the core's reset ends, toggles the
   request on the next edge, and the core sees the toggle three core_clk edges
-  later, about 45 ns or 36 core cycles in all.
+  later, about 45 ns or 36 core cycles at most. The review bench's
+  long_core_reset run measures 24 core cycles.
 * At power-up rst_n and cfg_rst_n must overlap: each must be asserted before
   the other is released, as a power-on reset that drives both pins gives.
   They can then be released in any order, with either clock stopped or
