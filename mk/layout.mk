@@ -92,7 +92,7 @@ check-floorplan-top-bad: place-top $(PIN_ORDER_DIR)/moved.csv
 # PIN ORDER
 # The pin order and its note are generated from the routed top and committed.
 # The check fails when either differs from what the current build gives.
-pin_order_files = $(PYTHON) scripts/pin_order.py --def build/aec_top/final/aec_top.def --csv $(1)/pin_order.csv \
+pin_order_files = $(PYTHON) scripts/pin_order.py --def $(TOP_BUILD)/final/aec_top.def --csv $(1)/pin_order.csv \
   --rst $(1)/pin_order.rst --name $(PIN_ORDER_CSV)
 
 # Arguments: pin order to judge, log
