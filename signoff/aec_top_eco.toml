@@ -145,8 +145,9 @@ plusargs = ["+test=rounding"]
 workload = "test=bist"
 
 # ECO TARGETS
-# Cells and nets within the estimate made before the first run, and setup at the slow corner and hold at
-# the fast one no worse than release 1.2's top (run 12: +24.1 ps and +7.4 ps)
+# Cells and nets within the estimate made before the first run, and setup at the slow corner, hold at the
+# fast one, port skew and drop no worse than release 1.2's top as run 12 recorded them (+24.1 ps, +7.4 ps,
+# 100.8 ps, 1.14%)
 [[goal]]
 figure = "cells_added"
 max = 20
@@ -162,3 +163,11 @@ min = 0.0240
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0073
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.1009
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.14
