@@ -8,9 +8,12 @@ and a west column with the stream, register, TAP, BIST and reset logic. The
 streams leave on the north edge, every other signal on the west edge, and the
 south edge has no pins.
 
-Release 1.2 is the design of run 12: both levels built from a clean
-checkout to GDS and through the whole sign-off in every mode, which both
-pass. Each figure below names the run it comes from.
+Release 1.3 is release 1.2's slice and top with one ECO on the top, which
+holds each side of the register port's crossings in reset while either
+domain is in reset (specification, section Register port reset crossing). The
+ECO is laid into release 1.2's routed top, whose cells, pins, clock tree and
+outline it keeps, so the figures of run 12 hold for it except where run 13
+is named. Each figure below names the run it comes from.
 
 Hand-off files
 --------------
@@ -190,24 +193,24 @@ Resets
 pin       resets                   release                  rule
 ========= ======================== ======================== ==============================================
 rst_n     the core and all slices  after two core_clk       low for at least four core_clk edges, with
-                                   edges, then staged       core_clk running. At power-up, also low until
-                                   along the spine          cfg_rst_n has had its four cfg_clk edges.
-cfg_rst_n the register file        after two cfg_clk edges  at power-up only, low for at least four
-                                                            cfg_clk edges while rst_n is low, with
-                                                            cfg_clk running
+                                   edges, then staged       core_clk running. At power-up, asserted
+                                   along the spine          before cfg_rst_n is released.
+cfg_rst_n the register file        after two cfg_clk edges  low for at least four cfg_clk edges, with
+                                                            cfg_clk running. At power-up, asserted
+                                                            before rst_n is released.
 trst_n    the TAP                  at once                  tms high while it rises. tck may be stopped
                                                             while it is low.
 ========= ======================== ======================== ==============================================
 
 All three are asserted asynchronously and act on their own domain only. At
-power-up, rst_n and cfg_rst_n must be asserted together with both clocks
-running, and neither may be released until each has been held for four edges
-of its own clock while the other was also asserted (interface, section
-Resets). The core's copy of the configuration comes through a handshake whose
-request synchronizer has no reset, and a core that leaves reset before the
-register file has been reset can load an unknown configuration. Once both
-domains have been reset this way, the three resets can be released in any
-order, and a later reset of one domain alone is safe. In test_mode the
+power-up, rst_n and cfg_rst_n must overlap: each must be asserted before the
+other is released, as a power-on reset that drives both pins gives (interface,
+section Resets). Their releases can then come in any order, with either clock
+started early or late, and a later reset of one domain alone is safe. A core
+that leaves reset before the cfg domain has been reset can still take a
+configuration that nobody wrote (review E1). Release 1.2 needs the stricter
+rule of the interface's section Resets. cfg_rst_n must not fall while a
+register write is in progress (review E3). In test_mode the
 synchronizers of rst_n and cfg_rst_n are bypassed and the pins act directly. After rst_n the slices
 clear their SRAMs (256 core_clk cycles) and the core reloads the registers
 from the register file, so cfg_clk must be running for the streams to open.
@@ -369,8 +372,8 @@ The four fakeram macros of the kit are models, not memories with a layout:
 Limits of the sign-off
 ----------------------
 
-Both levels pass their whole sign-off in run 12, and nothing is open. These
-limits of that sign-off stand:
+Both levels pass their whole sign-off in run 12, and the ECO's top passes
+its own in run 13 (runs/13-eco.rst). These limits of that sign-off stand:
 
 * The sign-off DRC runs the kit's deck on 672 of the top's 3,360 windows (run 12).
   The markers in rules that the kit's stock blocks break too (2,257,788 at
@@ -383,5 +386,6 @@ limits of that sign-off stand:
   chip's bump map must be at least as dense as the one assumed here.
 * Power, drop and the timing of paths at a macro rest on the fakeram
   figures (section SRAM views and estimates).
-* The power-up reset rule (section Resets) is the chip's to keep. Nothing in
-  the block enforces it.
+* The power-up overlap of rst_n and cfg_rst_n (section Resets) is the
+  chip's to keep. Nothing in the block can tell a reset synchronizer that
+  powered up released from one that was reset.
