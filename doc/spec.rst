@@ -633,12 +633,17 @@ runs at LANES 1:
 level        synthesized  routed       note
 ============ ============ ============ ==========================================
 aec_slice    35,643       41,138       taps, tree and hold buffers included
-aec_top      15,897       38,843       hold buffers included, slices not counted
-all levels   \-           300,991      eight slices and the top, logic cells only
+aec_top      15,887       38,855       release 1.3, the ECO's top; hold buffers
+                                       included, slices not counted
+all levels   \-           300,981      eight slices and the top, logic cells only
 ============ ============ ============ ==========================================
 
-The counts are from the sign-off of run 12, the release of 1.2 (the count in
-all levels is 8 x 35,637 + 15,895 logic cells, without taps and fill). Release 1.1
+The counts are from the sign-off of run 13, the release of 1.3 (the count in
+all levels is 8 x 35,637 + 15,885 logic cells, without taps and fill).
+Release 1.2's top (run 12, and rebuilt unchanged in run 13) counted 15,897
+synthesized and 38,843 routed, and 300,991 in all. The ECO's resynthesized
+top is 10 cells smaller with its four new registers, and its routed top has
+13 cells added and 1 removed. Release 1.1
 (run 11) counted 40,805 and 45,634 in the slice, 35,591 routed in the top and
 341,727 in all. The bank clock gates took the slice's hold multiplexers out
 (section Held registers). The top's RTL has not changed, but its layout on the
