@@ -28,3 +28,18 @@ aec_top,setup_slack_ns,0.024065
 aec_top,synth_cells,15897
 aec_top,timed_endpoints,56876
 aec_top,wire_length_um,476484
+aec_top_eco,bench_frame_cycles,16168
+aec_top_eco,bench_frame_latency_cycles,19344
+aec_top_eco,cell_area_um2,5551.51
+aec_top_eco,core_area_um2,317988
+aec_top_eco,die_area_um2,325007
+aec_top_eco,excepted_endpoints,8783
+aec_top_eco,exceptions,17
+aec_top_eco,hold_slack_ns,0.007366
+aec_top_eco,max_delays_ns,31.25
+aec_top_eco,period_ns,1.25
+aec_top_eco,power_mw,326.597
+aec_top_eco,setup_slack_ns,0.024188
+aec_top_eco,synth_cells,15887
+aec_top_eco,timed_endpoints,56892
+aec_top_eco,wire_length_um,476601
