@@ -463,7 +463,8 @@ report.
        power-on reset that drives both pins gives.
      - ``make powerup-rule``: core_then_cfg (four states) and
        ts_core_then_cfg (two states) must fail on the patched RTL, and
-       overlap and ts_overlap pass. Seen so in run 13.
+       overlap and ts_overlap pass. Seen so in CI on run 13's design
+       commit.
    * - E2
      - A core reset of the minimum four core_clk edges (5 ns) that falls
        between two cfg_clk edges is never seen by the cfg side's copy, so the
