@@ -559,27 +559,29 @@ that measured the figures above were not kept.
 Results
 -------
 
-The figures below come from run 12, the clean run of release 1.2: the routed
-slice and the routed top (``final``) of both levels, checked by
-``make checks`` as the last step of ``make signoff``
-(``runs/12-release.rst`` has them with run 11's beside them).
+The figures below come from run 13, the clean run of release 1.3: the routed
+slice and the ECO's routed top (``final``), checked by ``make checks-eco``
+in ``make signoff`` (``runs/13-eco.rst`` has them with run 12's beside
+them). ``make checks`` on release 1.2's top, rebuilt in the same run with a
+DEF identical to run 12's, gave run 12's figures again (SLVT 7.77% of 38,843
+cells, hold buffers 8.03%, flat setup +22.6 ps).
 
 ================== ===== ========================================================== ======
 check              level figure                                                     result
 ================== ===== ========================================================== ======
 SLVT share         slice 5.78% of 41,138 cells                                      pass
-SLVT share         top   7.77% of 38,843 cells                                      pass
+SLVT share         top   7.76% of 38,855 cells                                      pass
 hold buffers       slice 2,779 cells, 230.1 um2, 3.45%                              pass
-hold buffers       top   5,243 cells, 445.4 um2, 8.03%                              pass
+hold buffers       top   5,243 cells, 445.4 um2, 8.02%                              pass
 clocks, SS         slice insertion 302.2 to 385.7 ps, skew 83.5 ps                  pass
 clocks, FF         slice insertion 159.7 to 210.1 ps, skew 50.4 ps                  pass
 clocks, SS         top   slice clock pins 752.9 to 758.9 ps, spread 5.9 ps          pass
 clock gates        slice 138 gates, enable setup +439.5 ps (SS), hold +50.0 ps      pass
                          (FF), every mode; every test enable on scan_en
 gate reset         slice 457 reset-driven flops, 24 gates forced open by reset      pass
-flat timing        both  worst setup +22.6 ps (SS), worst hold +7.4 ps (FF), every  pass
+flat timing        both  worst setup +22.8 ps (SS), worst hold +7.4 ps (FF), every  pass
                          mode
-scan shift         top   4 chains of 18,469 to 18,479, 11 lockup latches each       pass
+scan shift         top   4 chains of 18,469 to 18,479, the chains of release 1.2    pass
 memory BIST        top   547 tck cycles, 154 bits compared, 0 wrong                 pass
 four-state reset   slice 0 unknown in 600 cycles                                    pass
 shift power        slice drop at shift 0.267% (VDD), 0.256% (VSS), limit 0.8%       pass
@@ -587,7 +589,14 @@ shift power        top   BIST 326.6 mW against shift 141.5 mW in all            
 top drop, spread   top   VDD 0.275%, VSS 0.356% (limit 1.6%)                        pass
 feed points        top   217 M9 straps a rail, 1,525 VDD and 1,575 VSS points       pass
 chain file, pins   both  doc/scan_chains.txt, doc/pin_order.csv match               pass
+power-up runs      top   17 of 17 on the patched RTL; 6 fault runs and r5_early     pass
+                         fail on release 1.2; the review's limit runs fail
 ================== ===== ========================================================== ======
 
-``make checks-bad`` ran on run 12's clean build after the release runs; its
-result is in ``runs/12-release.rst``.
+In run 13 ``make checks-eco`` first failed on the chain file alone: the
+file's header named the netlists it was written from, which differ between
+the two tops, while every chain matched. Run again with that fixed, it
+failed on the same kind of line in the pin order file and its note, which
+named the DEF. Both generated files now name no build path, and ``make
+check-scan-chain-file``, ``make check-pin-order`` and ``make checks-eco``
+were run again on the clone's build: passed (exit 0) (``runs/13-eco.rst``).

@@ -250,3 +250,43 @@ produce the figure.
      - 0
      - 5,550
      - ``12-release.rst``
+   * - 13
+     - aec_top_eco
+     - ECO trial on the working build, before the delay cell: whole sign-off, failed on frozen (a fill exception), levels (no slice run in that build) and record (no recording run) only
+     - +24.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 5,551
+     - ``13-eco.rst``
+   * - 13
+     - aec_slice
+     - clean checkout to GDS, whole sign-off: SIGNOFF PASS (lock included); release run
+     - +43.4
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 6,673
+     - ``13-eco.rst``
+   * - 13
+     - aec_top
+     - release 1.2's top rebuilt from a clean checkout (DEF identical to run 12's), whole sign-off: SIGNOFF PASS (lock included); release run killed out of memory killed out of memory
+     - +24.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 5,550
+     - ``13-eco.rst``
+   * - 13
+     - aec_top_eco
+     - ECO on that top: 13 cells added, 1 removed, 27 nets rerouted; whole sign-off: SIGNOFF PASS (lock included); release run
+     - +24.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 5,552
+     - ``13-eco.rst``
