@@ -20,7 +20,7 @@ POWERUP_ECO_SOURCES = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(BENCH_SOURCES))
 
 POWERUP_RUN := tools/powerup_run.sh
 
-.PHONY: powerup-eco powerup-release xcheck-eco powerup-rule
+.PHONY: powerup-eco powerup-release xcheck-eco powerup-rule powerup-stuck powerup-stuck-bad
 
 # $(1) expectation, $(2) file list, $(3) top, $(4) log folder, $(5) runs
 define powerup_runs
@@ -85,3 +85,39 @@ powerup-rule: eco-rtl
 	  $(call powerup_runs,pass,$(POWERUP_DIR)/rule.f,review_reset_order_tb,$(POWERUP_DIR)/rule,$(POWERUP_RULE_CLEAN)); \
 	  } | tee $(POWERUP_DIR)/rule/summary.txt; \
 	$(call powerup_verdict,$(POWERUP_DIR)/rule/summary.txt,$(words $(POWERUP_RULE_LIMITS) $(POWERUP_RULE_CLEAN)))
+
+# Stuck-at faults on the ECO's four flops, which scan leaves out: each is held at 0 and at 1 in turn, and
+# every power-up run is made with it. A fault is detected when at least one run fails. The bad input is
+# the fault-free bench, which no run must detect.
+POWERUP_STUCK_BENCH := eco/tb/eco_stuck_tb.sv
+POWERUP_STUCK_FAULTS ?= cfg_meta0 cfg_meta1 cfg_q0 cfg_q1 core_meta0 core_meta1 core_q0 core_q1
+POWERUP_STUCK_DIR ?= $(POWERUP_DIR)/stuck
+
+powerup-stuck: eco-rtl
+	@mkdir -p $(POWERUP_STUCK_DIR)
+	@printf '%s\n' $(POWERUP_ECO_SOURCES) $(POWERUP_BENCH) $(POWERUP_STUCK_BENCH) > $(POWERUP_STUCK_DIR)/stuck.f
+	@rm -f $(POWERUP_STUCK_DIR)/summary.txt
+	@for fault in $(POWERUP_STUCK_FAULTS); do \
+	  mkdir -p $(POWERUP_STUCK_DIR)/$$fault; \
+	  export POWERUP_PLUSARGS=+stuck=$$fault; $(call powerup_runs,pass,$(POWERUP_STUCK_DIR)/stuck.f,eco_stuck_tb,$(POWERUP_STUCK_DIR)/$$fault,$(POWERUP_RUNS)) \
+	    > $(POWERUP_STUCK_DIR)/$$fault/summary.txt; \
+	  ran=$$(grep -cE ': (pass|FAIL)' $(POWERUP_STUCK_DIR)/$$fault/summary.txt); \
+	  failed=$$(grep -E ': FAIL' $(POWERUP_STUCK_DIR)/$$fault/summary.txt | cut -d: -f1 | sort | tr '\n' ' '); \
+	  named=$$(grep -l "^eco_stuck_tb: fault $$fault$$" $(POWERUP_STUCK_DIR)/$$fault/*.log | wc -l); \
+	  if [ $$ran -ne $(words $(POWERUP_RUNS)) ] || [ $$named -ne $$ran ]; then \
+	    echo "$$fault: $$ran of $(words $(POWERUP_RUNS)) runs gave a result, $$named with the fault in place, see $(POWERUP_STUCK_DIR)/$$fault"; \
+	  elif [ -n "$$failed" ]; then \
+	    echo "$$fault: detected by $$(echo $$failed | wc -w) of $$ran runs: $$failed"; \
+	  else \
+	    echo "$$fault: NOT DETECTED by any of $$ran runs"; \
+	  fi | tee -a $(POWERUP_STUCK_DIR)/summary.txt; \
+	done
+	@total=$(words $(POWERUP_STUCK_FAULTS)); detected=$$(grep -c ': detected by' $(POWERUP_STUCK_DIR)/summary.txt); \
+	echo "$$detected of $$total stuck-at faults detected"; [ $$detected -eq $$total ]
+
+powerup-stuck-bad:
+	@if $(MAKE) --no-print-directory powerup-stuck POWERUP_STUCK_FAULTS=none POWERUP_STUCK_DIR=$(POWERUP_DIR)/stuck_bad \
+	  > $(POWERUP_DIR)/stuck_bad.log 2>&1; then echo "powerup-stuck-bad: the fault-free bench was detected"; exit 1; fi
+	@grep -q '^none: NOT DETECTED by any of $(words $(POWERUP_RUNS)) runs' $(POWERUP_DIR)/stuck_bad.log || \
+	  { echo "powerup-stuck-bad: failed, but not as a fault that no run detects, log in $(POWERUP_DIR)/stuck_bad.log"; exit 1; }
+	@echo "powerup-stuck-bad: failed as expected"

@@ -5,6 +5,7 @@ top=$3
 run=$4
 log=$5
 seed=$6
+# POWERUP_PLUSARGS, if set, is passed to every run (the stuck-at runs name their fault so)
 
 fault_checks="new request unknown|source ready unknown|load select unknown|register file never held|before cfg_rst_n was ever asserted|sources were never held"
 
@@ -16,7 +17,7 @@ esac
 
 start=$(date +%s.%N)
 timeout 300 poppy sim -f "$list" --top "$top" --seed "$seed" --timescale 1ns/1ps --threads 1 --build-threads 1 \
-  "${options[@]}" +test="$run" > "$log" 2>&1
+  "${options[@]}" +test="$run" $POWERUP_PLUSARGS > "$log" 2>&1
 status=$?
 seconds=$(echo "$start $(date +%s.%N)" | awk '{ printf "%.1f", $2 - $1 }')
 
