@@ -36,7 +36,8 @@ early: place-slice synth-top
 
 # CI
 # Every step runs even when an earlier one fails, so one landing shows all misses
-CI_STEPS := model-check unit function function-eco powerup-eco powerup-release powerup-rule xcheck-eco place-slice check-sdc-names \
+CI_STEPS := model-check unit function function-eco powerup-eco powerup-release powerup-rule powerup-stuck powerup-stuck-bad xcheck-eco \
+  place-slice check-sdc-names \
   check-sdc-names-bad equiv-place-slice early check-floorplan check-floorplan-bad
 
 ci:

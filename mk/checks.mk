@@ -32,6 +32,12 @@ checks-eco:
 	$(MAKE) --no-print-directory checks TOP_BUILD=build/aec_top_eco TOP_SIGNOFF=build/signoff/aec_top_eco \
 	  CHECKS_DIR=build/checks/eco
 
+# The bad inputs again, with the ECO's top in place of release 1.2's
+.PHONY: checks-bad-eco
+checks-bad-eco:
+	$(MAKE) --no-print-directory checks-bad TOP_BUILD=build/aec_top_eco TOP_SIGNOFF=build/signoff/aec_top_eco \
+	  CHECKS_DIR=build/checks/eco
+
 checks-bad: check-slvt-bad check-holdbuf-bad check-clocks-bad check-gates-bad check-gate-reset-bad held-registers-bad check-flat-timing-bad check-scan-shift-bad \
   check-bist-svf-bad check-bist-netlist-bad check-xreset-bad check-shift-power-bad check-bump-sources-bad check-ir-top-bad \
   check-scan-chain-file-bad check-scan-order-bad check-pin-order-bad bench-latency-bad xcheck-reset-rule-bad ir-split-bad

@@ -4,7 +4,7 @@
 # the slice's own workload figure.
 POWER_DIR := build/power
 
-.PHONY: power-workload
+.PHONY: power-workload power-workload-eco
 
 power-workload:
 	@mkdir -p $(POWER_DIR)
@@ -16,3 +16,9 @@ power-workload:
 	  build/signoff/aec_slice.workload/report.json > $(POWER_DIR)/slice_workload.toml
 	@cat $(POWER_DIR)/slice_workload.toml
 	signoff run signoff/aec_top.workload.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/aec_top.workload
+
+# The ECO's top on the same workload, with every slice at the figure that
+# make power-workload wrote from the slice's run
+power-workload-eco:
+	@test -s $(POWER_DIR)/slice_workload.toml || { echo "power-workload-eco: no $(POWER_DIR)/slice_workload.toml, run make power-workload first"; exit 1; }
+	signoff run signoff/aec_top_eco.workload.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/aec_top_eco.workload
