@@ -319,6 +319,33 @@ configuration on release 1.2. A MBIST_STATUS read before core_clk has run in
 reset returns 81 unknown bits on both releases (interface, Resets), and
 tap_read_core_late lets that one read through.
 
+The ECO's four flops are left out of the scan chains, so scan finds none
+of their stuck-at faults. ``make powerup-stuck`` wraps the bench in
+``eco/tb/eco_stuck_tb.sv``, which holds one flop's output (``meta`` or ``q``
+of ``u_cfg_reset_sync`` or ``u_core_reset_sync``) at 0 or at 1 from time 0,
+and makes all 17 runs with each of the eight faults. A fault is detected when
+a run fails on a bench check, and every run's log must show the fault in
+place; the target passes only when all eight are detected.
+``make powerup-stuck-bad`` runs the fault-free bench as the one fault, and
+passes only when the target then fails with that fault detected by no run
+(seen so). This is a fault simulation of the RTL, not of the netlist.
+
+========================= =====================================================
+fault                     runs that fail
+========================= =====================================================
+cfg_meta0, cfg_q0         all 17: the core side stays in reset, and frame 0
+                          never starts
+core_meta0, core_q0       all 17: the cfg side stays in reset
+cfg_meta1, cfg_q1         4: core_first_cfg_late, core_first_cfg_later,
+                          overlap_core_first, ts_request1
+core_meta1, core_q1       2: cfg_first_core_late, tap_read_core_late
+========================= =====================================================
+
+A copy held at 1 leaves its side with release 1.2's behaviour, so only runs
+that release the resets out of order find it, each on a handshake check
+(source ready or new request unknown out of reset). The figures are those of
+run 14 (``runs/14-release13-open.rst``).
+
 ECO checks
 ----------
 
@@ -591,7 +618,13 @@ feed points        top   217 M9 straps a rail, 1,525 VDD and 1,575 VSS points   
 chain file, pins   both  doc/scan_chains.txt, doc/pin_order.csv match               pass
 power-up runs      top   17 of 17 on the patched RTL; 6 fault runs and r5_early     pass
                          fail on release 1.2; the review's limit runs fail
+stuck-at runs      top   8 of 8 faults of the ECO's flops detected (run 14)         pass
 ================== ===== ========================================================== ======
+
+In run 14 ``make -k checks-bad`` and ``make -k checks-bad-eco`` (the same bad
+inputs with the ECO's top) both ended with exit 0 on run 13's build: every
+check failed on its bad input, and on the item its case names
+(``runs/14-release13-open.rst``).
 
 In run 13 ``make checks-eco`` first failed on the chain file alone: the
 file's header named the netlists it was written from, which differ between

@@ -334,8 +334,10 @@ sum       2.4%       from the bumps to every cell and macro        16.8 mV
 At 1.25 times nominal power the sum becomes 3%. With the slice's 0.35% (VDD)
 and 0.40% (VSS) and the top's 1.14% (VDD) and 0.95% (VSS) from the sign-off
 drop check, the levels add to 1.49% and 1.35% at nominal power, or 1.86% and
-1.69% at 1.25 times (run 12). With each slice's current spread over its vias
-the top reads 0.28% (VDD) and 0.36% (VSS) (check-ir-top, run 12).
+1.69% at 1.25 times (run 12). Release 1.3's top (the ECO's) reads the same
+drops in run 13's sign-off, and so the same sums (run 14). With each slice's
+current spread over its vias the top reads 0.28% (VDD) and 0.36% (VSS)
+(check-ir-top, run 12; 0.275% and 0.356% on the ECO's top in run 13).
 
 The macros draw their given power in this analysis: 2.4 mW for each
 256x128, 1.4 mW for the 256x64 and 0.8 mW for each of the other two, which
@@ -344,7 +346,8 @@ power, with all slices running in parallel: 326.6 mW for the block (40.24 mW a
 slice and 4.7 mW in the top's own cells), which is 467 mA on each rail at
 0.7 V, about 57 mA for each slice (run 12). On the testbench's sustained
 workload the block draws 332.6 mW (40.99 mW a slice, ``make
-power-workload``, run 12). Scan shift draws more logic power in a slice
+power-workload``, run 12), and release 1.3's top 332.63 mW (``make
+power-workload-eco``, run 14). Scan shift draws more logic power in a slice
 (12.6 mW against 2.2 mW) but far less in all (141.5 mW), and its drop in the
 slice is 0.27% at the worst pattern (project checks, run 12).
 

@@ -602,7 +602,14 @@ the copies into the handshakes' resets and the clear handshake's ready. In
 test_mode each side takes only its own domain's reset, so the copies drive
 nothing in shift or capture. They stay out of the scan chains, and the chains,
 the scan chain file and the tester's patterns are those of release 1.2. The
-copies' own stuck-at faults are not tested by scan. The copies have no reset
+copies' own stuck-at faults are not tested by scan. A functional test finds
+them: with each of the eight faults (each flop's output held at 0 or at 1) at
+least one power-up run fails (``make powerup-stuck``, project checks, section
+Register port power-up). A copy held at 0 holds its side in reset, so no
+configuration ever reaches the core, and every run fails. A copy held at 1
+gives release 1.2's behaviour on its side, which only the runs that release
+the resets out of order show (two to four of the 17), so a tester would need
+such a power-up sequence to find it. The copies have no reset
 of their own and act on the handshakes as data, so the ECO adds no
 asynchronous reset path and no recovery or removal check.
 

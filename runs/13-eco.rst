@@ -241,6 +241,11 @@ which the ECO's goal holds, is unchanged at 100.8 ps.
 Not done or not run
 -------------------
 
+Run 14 (``14-release13-open.rst``) later did the first three items below on
+this run's clone and build: the release run of release 1.2's top passed
+alone, every bad input failed as expected with either top, and the workload
+power and the drop at 1.25 times were read for the ECO's top.
+
 * The sustained-workload power and the drop at 1.25 times power were not run
   again on the ECO's top; the top's BIST power moved by 0.01 mW.
 * ``make checks-bad`` was not run in run 13. The new checks were seen to fail

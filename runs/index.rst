@@ -272,7 +272,7 @@ produce the figure.
      - ``13-eco.rst``
    * - 13
      - aec_top
-     - release 1.2's top rebuilt from a clean checkout (DEF identical to run 12's), whole sign-off: SIGNOFF PASS (lock included); release run killed out of memory killed out of memory
+     - release 1.2's top rebuilt from a clean checkout (DEF identical to run 12's), whole sign-off: SIGNOFF PASS (lock included); release run killed out of memory
      - +24.1
      - 0
      - +7.4 (FF)
@@ -290,3 +290,23 @@ produce the figure.
      - 0
      - 5,552
      - ``13-eco.rst``
+   * - 14
+     - aec_top
+     - release run of run 13's build, alone: SIGNOFF PASS (30 checks, lock included)
+     - +24.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 5,550
+     - ``14-release13-open.rst``
+   * - 14
+     - aec_top_eco
+     - sustained-workload power (332.63 mW), bad inputs of every project check, stuck-at runs of the ECO's flops (8 of 8 detected); no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``14-release13-open.rst``

@@ -24,23 +24,28 @@ fresh clone with an empty `build/` through `make signoff` (slice, release
 1.2's top and the ECO's top to GDS, the whole sign-off of each with the lock,
 the project's checks on both tops), a commit of the run's record
 (`runs/signoff.csv`, commit `59948c7`), `make handoff` from that clean tree
-and a release run of each configuration (run 13, `runs/13-eco.rst`). The
-commits after it add only this README, the run records, `runs/signoff.csv`
-and the notes that carry the run's figures. Tag `v1.3` marks the last of them;
-`v1.2` and `v1.1` still mark the earlier releases.
+and a release run of each configuration (run 13, `runs/13-eco.rst`). Run 14
+(`runs/14-release13-open.rst`) finished on the same clone and build what run
+13 left: the release run of release 1.2's top, the bad inputs of the project's
+checks, and the ECO's top's workload power. The commits after `c14a922` add
+only this README, the run records, `runs/signoff.csv`, the notes that carry
+the runs' figures, and checks and make targets that read the built design
+(the stuck-at runs of the ECO's flops, `make checks-bad-eco`, `make
+power-workload-eco`). Tag `v1.3` marks the notes commit of run 13; `v1.2` and
+`v1.1` still mark the earlier releases.
 
 | configuration | whole sign-off | release run |
 |---|---|---|
 | `aec_slice` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| `aec_top` (release 1.2's top, rebuilt) | SIGNOFF PASS, 29 checks | not run to its end: killed out of memory beside the other two (run 13); passed in run 12 on an identical DEF |
+| `aec_top` (release 1.2's top, rebuilt) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (run 14, alone; run 13's, beside the other two, was killed out of memory) |
 | `aec_top_eco` (release 1.3's top) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 
 The slice and the ECO's top, which make up release 1.3, are signed off: each
 passes its whole sign-off, the lock included, and its release run, and
 `signoff/pending` is empty. Release 1.2's top, rebuilt as the ECO's start,
-passed its whole sign-off; its release run in run 13 was killed by the
-kernel for memory while it ran beside the other two, and was not run again
-(its DEF has the same SHA-256 as run 12's, whose release run passed). The sign-off's own
+passed its whole sign-off in run 13 and its release run in run 14, made
+alone on run 13's build after the one of run 13 was killed by the kernel for
+memory beside the other two. The sign-off's own
 limits (DRC windows, the drop check's load model, the SRAM estimates) are
 listed in the integration notes, section Limits of the sign-off.
 
@@ -57,7 +62,8 @@ replaced by a weaker one: the two resets must overlap at power-up.
 
 Every figure is from run 13 at commit `c14a922`, from the sign-off
 reports unless a project check (`make checks`, `make checks-eco`) or the
-testbench ("bench") is named. The top's figures are the ECO's top, release
+testbench ("bench") is named; the rows that name run 14 come from its runs
+on run 13's build. The top's figures are the ECO's top, release
 1.3's. Release 1.2's figure (run 12) follows in parentheses where it moved.
 
 | target | limit | measured |
@@ -69,6 +75,7 @@ testbench ("bench") is named. The top's figures are the ECO's top, release
 | frame period, back-to-back input (bench) | 20,000 cycles | 16,168 |
 | frame latency, every frame of every bench run | 20,000 cycles | at most 19,984 (mic_lead run), the derived worst case |
 | register port at power-up (power-up runs) | known state in any order of resets and clocks | 6 runs that fail on release 1.2 pass, 17 of 17 (the resets must overlap, review E1) |
+| stuck-at faults of the ECO's four unscanned flops (`make powerup-stuck`) | none | 8 of 8 found by the power-up runs on the RTL; the four stuck-at-1 faults only by out-of-order resets (run 14) |
 | ECO size (sign-off's `[frozen]` figures) | at most 20 cells added and 40 nets rerouted, set before the first layout | 13 added, 1 removed, 27 rerouted, no start cell moved |
 | size, slice | estimate 26,000 cells, locked ceiling 52,000 | 35,643 synthesized, 41,138 routed |
 | size, top | estimate 16,000 cells, locked ceiling 32,000 | 15,887 synthesized (15,897), 38,855 routed (38,843) |
@@ -81,9 +88,9 @@ testbench ("bench") is named. The top's figures are the ECO's top, release
 | slice clock taps at the top (check) | within 20 ps at SS | 5.9 ps |
 | static drop, slice | 0.8% | 0.35% VDD, 0.40% VSS at BIST power |
 | static drop, top | 1.6% | 1.14% VDD, 0.95% VSS; 0.275% and 0.356% with slice current spread (check) |
-| static drop, both levels at 1.25 times power | 3% | 1.86% VDD, 1.69% VSS (run 12, not run again on the ECO's top) |
+| static drop, both levels at 1.25 times power | 3% | 1.86% VDD, 1.69% VSS (run 13's sign-off drops of the slice and the ECO's top, summed and scaled in run 14; the same as run 12) |
 | power, BIST workload, all macros active | none | slice 40.24 mW, top 326.6 mW |
-| power, sustained workload (`make power-workload`) | none | slice 40.99 mW, top 332.6 mW (run 12, not run again) |
+| power, sustained workload (`make power-workload`, `make power-workload-eco`) | none | slice 40.99 mW, top 332.63 mW, release 1.2's top 332.63 mW (run 14) |
 | scan chains (check) | 4 a level, within 5% of the mean | slice 2,099 to 2,100; top 18,469 to 18,479 through the slices, the same chains as release 1.2 |
 | memory BIST (check) | every macro passes | 72 of 72 on the ECO's routed netlist, playing `doc/aec_bist.svf` |
 | mutants, main bench alone | 85% of 30, 70% of 20 in control | slice 26 of 30, 20 of 20; top 26 of 30, 19 of 20 (release runs); 28 of 30 at the top with the watch benches (whole run) |
@@ -110,8 +117,10 @@ Closed:
   mode, test enables, reset through every gate) and the power on the
   sustained workload at both levels
 - constraints for the four modes at both levels
-- slice and the ECO's top: SIGNOFF PASS in the whole sign-off and in the
-  release run; release 1.2's top: SIGNOFF PASS in the whole sign-off
+- slice, the ECO's top and release 1.2's rebuilt top: SIGNOFF PASS in the
+  whole sign-off (run 13) and in the release run (runs 13 and 14)
+- every project check fails on its bad input, with either top (`make -k
+  checks-bad`, `make -k checks-bad-eco`, run 14)
 - flat timing across the hierarchy, scan shift through every chain and
   memory BIST of the routed netlists pass, on both tops
 - hand-off set (`make handoff`): GDS, LEF, Liberty at three corners, netlists,
@@ -122,8 +131,6 @@ Closed:
 Open:
 
 - no sign-off item: `signoff/pending` is empty
-- the release run of release 1.2's rebuilt top in run 13 was killed out of
-  memory and not run again
 - the power-up rule that is left: rst_n and cfg_rst_n must overlap at
   power-up (interface, Resets; review E1), and cfg_rst_n must not fall during
   a register write (E3)
@@ -138,7 +145,9 @@ Open:
   with 1,104 clock gates in its eight slices, over its 40 s guidance (review
   G6); the proof against release 1.1 holds for the synthesized slice in one
   direction, with scan off; the ECO's four new flops are not scanned, so
-  their stuck-at faults are not tested; the sign-off DRC reads a sample of
+  scan does not test their stuck-at faults: the power-up runs find all eight
+  on the RTL, the stuck-at-1 ones only with the resets released out of
+  order, and the netlist's faults were not simulated; review E3 has no run; the sign-off DRC reads a sample of
   the top's windows; the SPEF of each corner is one extraction, since the
   kit has one set of rules
 
@@ -150,7 +159,8 @@ The test command, run by CI:
 
 It runs the model checks, the unit testbenches, the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels, the ECO's bench on
-the patched RTL, the power-up runs on both releases, the slice flow through
+the patched RTL, the power-up runs on both releases and the stuck-at runs of
+the ECO's flops, the slice flow through
 placement with its equivalence proof, the early constraint checks, and the
 floorplan and scan check with its planted-fault run.
 
