@@ -310,3 +310,33 @@ produce the figure.
      - \-
      - \-
      - ``14-release13-open.rst``
+   * - 15
+     - aec_slice
+     - make signoff again from a clean checkout (exit 0): whole sign-off SIGNOFF PASS, DEF identical to run 13's
+     - +43.4
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 6,673
+     - ``15-clean-signoff.rst``
+   * - 15
+     - aec_top
+     - the same run: release 1.2's top, whole sign-off SIGNOFF PASS, DEF identical to run 13's
+     - +24.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 5,550
+     - ``15-clean-signoff.rst``
+   * - 15
+     - aec_top_eco
+     - the same run: ECO top, whole sign-off SIGNOFF PASS, DEF identical to run 13's; make checks and make checks-eco pass; make handoff, tree clean
+     - +24.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 5,552
+     - ``15-clean-signoff.rst``

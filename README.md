@@ -27,7 +27,10 @@ the project's checks on both tops), a commit of the run's record
 and a release run of each configuration (run 13, `runs/13-eco.rst`). Run 14
 (`runs/14-release13-open.rst`) finished on the same clone and build what run
 13 left: the release run of release 1.2's top, the bad inputs of the project's
-checks, and the ECO's top's workload power. The commits after `c14a922` add
+checks, and the ECO's top's workload power. Run 15
+(`runs/15-clean-signoff.rst`) took a fresh clone of `cdcbe34` through `make
+signoff` again: exit 0, with the same DEFs and figures as run 13 and every
+project check passing. The commits after `c14a922` add
 only this README, the run records, `runs/signoff.csv`, the notes that carry
 the runs' figures, and checks and make targets that read the built design
 (the stuck-at runs of the ECO's flops, `make checks-bad-eco`, `make
@@ -36,9 +39,9 @@ power-workload-eco`). Tag `v1.3` marks the notes commit of run 13; `v1.2` and
 
 | configuration | whole sign-off | release run |
 |---|---|---|
-| `aec_slice` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| `aec_top` (release 1.2's top, rebuilt) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (run 14, alone; run 13's, beside the other two, was killed out of memory) |
-| `aec_top_eco` (release 1.3's top) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| `aec_slice` | SIGNOFF PASS, 28 checks (runs 13, 15) | SIGNOFF PASS, 29 checks |
+| `aec_top` (release 1.2's top, rebuilt) | SIGNOFF PASS, 29 checks (runs 13, 15) | SIGNOFF PASS, 30 checks (run 14, alone; run 13's, beside the other two, was killed out of memory) |
+| `aec_top_eco` (release 1.3's top) | SIGNOFF PASS, 30 checks (runs 13, 15) | SIGNOFF PASS, 31 checks |
 
 The slice and the ECO's top, which make up release 1.3, are signed off: each
 passes its whole sign-off, the lock included, and its release run, and
@@ -169,12 +172,12 @@ floorplan and scan check with its planted-fault run.
 builds the slice, release 1.2's top and the ECO's top from a clean checkout
 to GDS, runs the whole sign-off of each (writing its figures to
 `runs/signoff.csv`) and the project's own checks on both tops (`make checks`
-and `make checks-eco`, described in the note Project checks). In run 13 it took 122
-minutes and ended with exit 2 on a build path in the header of two
-generated files (scan chain file, pin order), since fixed; the checks passed
-when run again (run record).
+and `make checks-eco`, described in the note Project checks). In run 15 it took 152
+minutes with `SIGNOFF_JOBS=10` beside CI and ended with exit 0 (run 13's
+ended with exit 2 on a build path in the header of two generated files, since
+fixed).
 
-    make handoff HANDOFF_RUN=13
+    make handoff HANDOFF_RUN=15
 
 writes the hand-off set for chip integration to `build/handoff` from the
 final databases, the top's from the ECO's, with its manifest (integration
