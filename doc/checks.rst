@@ -401,7 +401,10 @@ Every testbench run checks each output frame against the specification's
 20,000 core_clk cycles. A frame's latency runs from its last input word
 (microphone or reference, whichever ends later) to the last word of its
 mic_out, less the cycles in which the bench held mic_out with a word waiting,
-because the partition cannot make those up. A late frame fails the run with
+because the partition cannot make those up. The specification's rule
+(section Frame latency) also leaves out the cycles after the last input in
+which ref_out is held with a word waiting; the bench counts them, so its
+figure is never below the rule's. A late frame fails the run with
 its number and latency, and every run prints its worst frame at the end. The
 workload's ``frame_latency_cycles`` figure keeps the plain difference; its
 mic_out is always ready, so the two agree there.

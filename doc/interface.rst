@@ -79,13 +79,18 @@ Flow control.
   short frame meets the specification's latency limit like a full one.
 * Backpressure on mic_out never reaches mic_in, ref_in or ref_out. Each output
   frame is kept or dropped whole when its first input word enters; it is kept
-  when fewer than two earlier kept frames are still undelivered. A dropped frame
-  is still processed (the filter adapts) and sets STATUS.OVERRUN. A frame
-  whose first word has reached mic_out is always finished.
+  when fewer than two earlier kept frames are still undelivered (delivered:
+  its last word has left mic_out). The router judges this when the new
+  frame's word 0 reaches it, 2 to 8 core_clk cycles after mic_in takes that
+  word, so a delivery 2 to 7 cycles after mic_in takes word 0 may count either
+  way; one at most 1 cycle after it always counts. A dropped frame is still
+  processed (the filter adapts) and sets STATUS.OVERRUN. A frame whose first
+  word has reached mic_out is always finished.
 * Backpressure on ref_out holds ref_in (the playback path has a 64-word FIFO),
   which in turn holds the slices' input. ref_in takes at most 80 words beyond
-  the last word taken on ref_out. The playback frame is the same
-  saturated word that the slices receive.
+  the last word taken on ref_out. Padding of a short frame counts towards the
+  80 words, and discarded words of a long frame do not. The playback frame is
+  the same saturated word that the slices receive.
 
 Register port (west edge, cfg_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,14 +253,20 @@ STATUS              0x14   RW1C   0           [0] MIC_SHORT, [1] MIC_LONG, [2] R
 * DECORR_STEP: band b advances its phase by DECORR_STEP x (b + 1) modulo 2^16
   after each reference frame.
 * STATUS bits are set in the core domain and read through two-flop
-  synchronizers, so a bit reads 1 at most 4 cfg_clk cycles after its event.
+  synchronizers, so a bit reads 1 at most 4 cfg_clk cycles after its event,
+  the core_clk edge that sets it. The core sets a framing error's bit 1
+  core_clk cycle after the port takes the word that shows it, OVERRUN 3 to 9
+  cycles after mic_in takes the dropped frame's word 0, and CLIP at least one
+  cycle before the saturated word leaves on ref_out.
   Writing 1 clears a bit; the clear reaches the core by handshake, and a read
   within 8 cfg_clk cycles of the write may still show the old value. An event
   in the same core cycle as the clear leaves the bit set.
 
 Configuration timing. CTRL, MU, DELTA and DECORR_STEP reach the core through
 a request/acknowledge handshake and are loaded into core shadow registers at the
-start of a microphone frame (its first word entering mic_in). A slice applies the
+start of a microphone frame (its first word entering mic_in). From rst_n until
+the first microphone frame starts, each copy is loaded into the shadow
+registers as it arrives. A slice applies the
 shadow values that were in force when that frame started. A write whose
 acknowledge on reg_ack comes more than 16 core_clk cycles plus 4 cfg_clk cycles
 before a frame start applies from that frame; one that comes later applies from
@@ -278,9 +289,9 @@ MBIST_CTRL.START rising starts a run. The core then:
 4. runs March C- on the selected macros of all slices in parallel; DONE of a
    slice is 0 from the start until that slice ends;
 5. clears every SRAM and releases the inputs. Adaptation restarts from zero
-   coefficients and an empty history, with frame counts unchanged. BUSY is 1
-   from the accepted START until the clear ends, so the DONE bits rise before
-   BUSY falls.
+   coefficients and an empty history, with frame counts unchanged. The
+   decorrelator phases carry on. BUSY is 1 from the accepted START until the
+   clear ends, so the DONE bits rise before BUSY falls.
 
 A START while a run is busy is ignored. A run with no macro selected completes
 with DONE set and every FAIL bit 0, and still clears the SRAMs.
@@ -329,16 +340,22 @@ smp_keep        in    1      microphone words: the frame's errors are to be sent
 smp_data        in    32     sample
 smp_mic_ready   out   1      a whole microphone frame (32 words) can be taken
 smp_ref_ready   out   1      a whole reference frame (8 words) can be taken
-res_req         in    1      pulse: send the oldest complete kept frame's errors
+res_req         in    1      pulse: send the oldest complete kept frame's errors.
+                             Acted on one cycle later, and ignored if res_avail
+                             is low in that cycle, or if it comes after a taken
+                             res_req and more than two cycles before that
+                             frame's res_last
 res_avail       out   1      a complete kept frame waits
 res_valid       out   1      an error word
 res_last        out   1      its 32nd word
-res_data        out   32     error, {re, im}
+res_data        out   32     error, {re, im}; word 8b + m is local band b,
+                             microphone m
 res_drop        in    1      pulse: discard every kept frame not yet sent (BIST)
 ctl_adapt       in    1      shadowed CTRL.ADAPT
 ctl_mu_shift    in    4      shadowed MU_SHIFT
 ctl_delta       in    29     shadowed DELTA
-sts_busy        out   1      a frame is held or being processed
+sts_busy        out   1      a frame's samples are held or it is being processed;
+                             errors waiting for res_req do not count
 sts_clear_done  out   1      the SRAM clear after reset or BIST has ended
 bist_run        in    1      level: run March C- while high, from a 0 to 1 change
 bist_sel        in    9      macro select
@@ -353,8 +370,8 @@ scan_out        out   4
 The router offers a slice the words of one frame and kind only when the
 slice's ready for that kind was high at the frame's first word for it; ready is
 a frame credit, not a per-word handshake. A slice holds at most two
-microphone frames, and a frame's buffer is freed when the processing of that
-frame ends, so under back-to-back input a frame enters about one frame period
-before it is processed. By then the kept frame two ahead of it has been
+microphone frames and three reference frames, and a frame's buffer is freed
+when the processing of that frame ends, so under back-to-back input a frame
+enters about one frame period before it is processed. By then the kept frame two ahead of it has been
 delivered, unless mic_out is stalled. A slice samples ctl_* with the first
 microphone word of each frame and uses those values for the whole frame.

@@ -31,6 +31,15 @@ left and of the right reference (96 complex values). For microphone m:
 The conjugate on eps follows from the h^H x convention. Without it the
 imaginary part of the error grows by (1 + mu) each frame.
 
+How much echo is removed depends on the room and the signals, and no figure
+is promised: the output is the reference model's, bit for bit. As an
+example, the reference model's convergence check (``make model-check``,
+review finding R1) plays 400 frames of complex white noise at 0.1 of full
+scale per part on both references through a random echo path of energy gain
+0.5 (bulk delay 1 to 3 taps, decay 0.9 a tap) with near-end noise of 30 LSB
+per part, at the default registers (mu = 1/2). Over its last 10 frames the
+output is 20.9 dB below the microphone (run 16).
+
 Number formats
 ~~~~~~~~~~~~~~
 
@@ -150,8 +159,9 @@ DECORR_STEP x (b + 1) modulo 2^16. With DECORR = 0 words pass unchanged and
 the phases are held at 0. The decorrelator takes DECORR and DECORR_STEP from
 the core shadow registers at the first word of each reference frame, so a
 reference frame that leads its microphone frame uses the values in force when it
-starts. Note that phase 0 is not an identity, because cos 0 is 32767: a part of
-magnitude above 0.5 loses one LSB (0x6000 becomes 0x5FFF). A sample of magnitude above 1 (0.75 - 0.75j is 1.06)
+starts (interface, section Configuration timing, gives when the shadow
+registers load). Note that phase 0 is not an identity, because cos 0 is 32767:
+a part of magnitude above 0.5 loses one LSB (0x6000 becomes 0x5FFF). A sample of magnitude above 1 (0.75 - 0.75j is 1.06)
 leaves the range at some phase, so saturation is part of normal operation.
 
 Slice architecture
@@ -272,8 +282,9 @@ of cycles later, so a read and a write never meet in one macro at LANES 1, 2 or
 The errors are complete after the filter phase. A kept frame's errors then
 wait in u_err for the merger. A slice takes the next frame's samples while it
 processes the current one, so under back-to-back input the frame period is the
-processing time: 16,168 cycles at LANES = 1 (bench) and about 4,300 at
-LANES = 4. The latency of a frame against the specification's 20,000-cycle
+processing time: 16,168 cycles at LANES = 1 (bench). The slice unit test
+gives at most 16,168, 8,480 and 4,636 cycles at LANES = 1, 2 and 4 (run 16).
+The latency of a frame against the specification's 20,000-cycle
 limit is derived in "Frame latency" below.
 
 Frame latency
@@ -367,10 +378,12 @@ reference frame cut short to its first word      44           19,686
 * Short reference frame. A reference frame that ends on its first word is
   taken right after the previous one, so G = 57 - 13 = 44. Its padding is made
   inside the core and is not input.
-* Stalled reference words. If the reference words wait ahead of the router,
-  because ref_out is held or because microphone words take turns with them,
-  the port can run up to 13 words ahead (input FIFO 4, framer 1, decorrelator
-  8) instead of the 7 in flight at full rate. This shortens G by at most 6.
+* Stalled reference words. If the reference words wait ahead of the router
+  before the last input, because ref_out is held or because microphone words
+  take turns with them, the port can run up to 13 words ahead (input FIFO 4,
+  framer 1, decorrelator 8) instead of the 7 in flight at full rate. This
+  shortens G by at most 6. A hold of ref_out after the last input is the
+  neighbor's (table below).
 
 A microphone frame cut short to its first word sets the worst case. With
 X = 256 its latency is at most 19,728 + 256 = 19,984 cycles, 16 cycles (0.08%)
@@ -395,8 +408,10 @@ BIST entry                  none for a frame that the merger has begun by the ti
 mic_out backpressure        cycles after the last input with mic_out_valid high and
                             mic_out_ready low are the neighbor's and are not counted.
                             Frames dropped by the keep rule are not returned.
-ref_out backpressure        counted, because its only effect on a returned frame is the
-                            shorter G above
+ref_out backpressure        cycles after the last input with ref_out_valid high and
+                            ref_out_ready low are the neighbor's and are not counted,
+                            because the slices' reference words wait behind the
+                            playback FIFO
 rst_n                       frames in progress are lost and not returned
 =========================== ===========================================================
 
