@@ -340,3 +340,13 @@ produce the figure.
      - 0
      - 5,552
      - ``15-clean-signoff.rst``
+   * - 16
+     - aec_top, aec_slice
+     - interface and specification figures: keep decision 2 to 8 cycles after word 0, STATUS event times, slice period 4,636 at LANES = 4 (unit test), R1 echo removal 20.9 dB (model); no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``16-interface-figures.rst``

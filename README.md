@@ -30,7 +30,10 @@ and a release run of each configuration (run 13, `runs/13-eco.rst`). Run 14
 checks, and the ECO's top's workload power. Run 15
 (`runs/15-clean-signoff.rst`) took a fresh clone of `cdcbe34` through `make
 signoff` again: exit 0, with the same DEFs and figures as run 13 and every
-project check passing. The commits after `c14a922` add
+project check passing. Run 16 (`runs/16-interface-figures.rst`) corrected
+three statements of the specification and the interface note and stated
+more of the ports' behaviour, from the RTL and from scratch measurements; no
+design or sign-off input changed. The commits after `c14a922` add
 only this README, the run records, `runs/signoff.csv`, the notes that carry
 the runs' figures, and checks and make targets that read the built design
 (the stuck-at runs of the ECO's flops, `make checks-bad-eco`, `make
@@ -76,7 +79,7 @@ on run 13's build. The top's figures are the ECO's top, release
 | port skew at SS, core_clk | 62.5 ps | slice 29.4 ps, top 46.5 ps (46.4) |
 | flat timing across the hierarchy (check) | slack >= 0, every mode, SS and FF | setup +22.8 ps (SS) (+22.6), hold +7.4 ps (FF) |
 | frame period, back-to-back input (bench) | 20,000 cycles | 16,168 |
-| frame latency, every frame of every bench run | 20,000 cycles | at most 19,984 (mic_lead run), the derived worst case |
+| frame latency, every frame of every bench run | 20,000 cycles from the last input, less the cycles after it in which the neighbor holds mic_out or ref_out with a word waiting | at most 19,984 (mic_lead run), the derived worst case; the bench leaves out only mic_out's held cycles |
 | register port at power-up (power-up runs) | known state in any order of resets and clocks | 6 runs that fail on release 1.2 pass, 17 of 17 (the resets must overlap, review E1) |
 | stuck-at faults of the ECO's four unscanned flops (`make powerup-stuck`) | none | 8 of 8 found by the power-up runs on the RTL; the four stuck-at-1 faults only by out-of-order resets (run 14) |
 | ECO size (sign-off's `[frozen]` figures) | at most 20 cells added and 40 nets rerouted, set before the first layout | 13 added, 1 removed, 27 rerouted, no start cell moved |
