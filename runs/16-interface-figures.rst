@@ -129,3 +129,8 @@ What was not done
   the sweep reaching it, not on a proof.
 - No sign-off was run: no input of any configuration changed, and the
   figures of run 13 stand.
+
+CI (``.ci/run`` on a fresh clone of ``c8e046f``, the commit of this record,
+with HOME unset) passed 17 of 17 steps in 86.9 minutes, alone on the machine
+after the scratch runs above; the function steps' coverage took 661 s of
+it.
